@@ -1,0 +1,226 @@
+Sadr-EQ plan
+============
+
+Sadr-EQ is the GMR-2 burst equalizer with single-antenna interference
+cancellation of the handheld satellite phone baseband. It takes one burst of 640
+samples (160 pi/4-QPSK symbols at four samples per symbol), estimates the
+channel and a two-branch whitening filter from the 26-symbol midamble at eight
+timing hypotheses, and runs two 8-state reduced-state sequence estimators
+outward from the midamble. The 232 soft decisions of a burst leave on the east
+stream exactly 1,600 core cycles after its last sample enters the core domain.
+
+The block is one level, ``sadr_eq``, hardened flat in IHP SG13G2 at 117 MHz with
+seven single-port SRAM macros. Ports, packets and registers are specified in the
+interface document. This document gives the signal processing to the bit, the
+burst schedule to the cycle, and the clocking, floorplan and budgets.
+
+Burst format
+------------
+
+Symbol *k* (0 to 159) of a burst occupies samples 4\ *k* to 4\ *k* + 3. The
+midamble is symbols 67 to 92 (midamble symbol *q* is burst symbol 67 + *q*).
+The left half is symbols 66 down to 3 and the right half symbols 93 up to 156,
+64 symbols each, indexed *j* = 0 to 63 outward from the midamble. In each half
+symbols *j* = 0 to 57 carry data and *j* = 58 to 63 are tail symbols.
+
+A symbol is a 2-bit value *d*, sent as *s(d)* = *a* + *jb* with *a* = 1 - 2\ *d*\[1]
+and *b* = 1 - 2\ *d*\[0] (Gray mapping, amplitude one per axis). The transmitter
+rotates symbol *k* by *k* pi/4. The subset bit of a symbol is
+*d*\[1] XOR *d*\[0]; the two subsets are antipodal pairs.
+
+Notation
+--------
+
+All arithmetic is on two's complement integers. ``x >>> n`` is the arithmetic
+right shift (rounding toward minus infinity). ``sat_n(x)`` clamps to
+[-2^(n-1), 2^(n-1) - 1]. ``bitlen(x)`` is the number of bits of a non-negative
+integer (0 for 0). A complex value is a pair of integers, and each function of a
+complex value acts on both parts.
+
+Derotation
+----------
+
+Sample *n* of a burst (0 to 639) with in-phase part *I* and quadrature part *Q*
+belongs to symbol *k* = *n* >> 2 and is rotated by -(*k* mod 8) pi/4.
+
+- A quarter turn maps (*I*, *Q*) to (*Q*, ``sat_16``\(-*I*)).
+- For an odd rotation *r*: *u* = *I* + *Q*, *v* = *Q* - *I*, then
+  (*I*, *Q*) = (``sat_16(c(u))``, ``sat_16(c(v))``) with
+  *c(x)* = (*x* >>> 1) + (*x* >>> 3) + (*x* >>> 4) + (*x* >>> 6) + (*x* >>> 8),
+  which is 0.70703 *x* by shift and add. (*r* - 1) / 2 quarter turns follow.
+- For an even rotation *r*: *r* / 2 quarter turns.
+
+The derotated burst is stored two samples a word: sample bank word *w* (0 to 319)
+holds sample 2\ *w* in bits 63:32 (I in 63:48, Q in 47:32) and sample 2\ *w* + 1
+in bits 31:0.
+
+Training
+--------
+
+Timing hypothesis *tau* (0 to 7) reads sample bank word 2\ *k* + *tau* for symbol
+*k*. Its two samples are the two branches: branch 0 is the sample in bits 63:32
+and branch 1 the one in bits 31:0. Hypotheses are half a symbol apart and
+branches a quarter symbol apart.
+
+The observations are symbols 71 to 88 (*n* = 0 to 17), which for every
+hypothesis see only midamble symbols through a 5-symbol channel:
+*y_b*\[*n*] is branch *b* of word 2(71 + *n*) + *tau*. The regressor is midamble
+symbol *m*\[*n* + 4 - *i*] for tap *i* (0 to 4).
+
+For training sequence code *t* the table holds the least-squares pseudo-inverse
+*P* = (*M*\ :sup:`H` *M*)\ :sup:`-1` *M*\ :sup:`H` of the 18 x 5 regressor matrix,
+scaled by 2^16 and rounded to 16-bit complex values, and the midamble:
+
+===================  ======================================================
+table word           contents
+===================  ======================================================
+64\ *t* + 3\ *n* + *e*  *n* = 0 to 17, *e* = 0 to 2: *P*\[2\ *e*]\[*n*] in bits 63:32,
+                     *P*\[2\ *e* + 1]\[*n*] in bits 31:0 (zero for *e* = 2);
+                     real part in the upper 16 bits of each half
+64\ *t* + 60         midamble symbol *q* in bits 2\ *q* + 1 : 2\ *q*, *q* = 0 to 25
+other words          not read
+===================  ======================================================
+
+For each hypothesis *tau*, branch *b* and tap *i*:
+
+- channel tap *h* = ``sat_16``\((sum over *n* of *P*\[*i*]\[*n*] *y_b*\[*n*]) >>> 16),
+  the complex products taken as four real products;
+- correlation *c* = ``sat_16``\((sum over *n* of conj(*s*\(*m*\[*n* + 4 - *i*])) *y_b*\[*n*]) >>> 6),
+  by additions only;
+- *Q_b* = sum over *i* of (Re *c* Re *h* + Im *c* Im *h*).
+
+For each hypothesis and branch, *S_b* = sum over *n* of \|*y_b*\[*n*]\|^2, and for
+each hypothesis *X* = sum over *n* of *y_0*\[*n*] conj(*y_1*\[*n*]).
+The residual energy of the hypothesis is
+*E* = sum over *b* of (*S_b* - (*Q_b* << 6)), which equals the least-squares
+residual up to the scaling of *P*. The hypothesis with the least *E* is kept
+(*tau**), the lower one on a tie.
+
+For *tau** the branch-1 residual power and the residual cross-correlation are
+
+- *R11* = *S_1* - (*Q_1* << 6),
+- *R01* = *X* - ((sum over *i* of conj(*c_1*\[*i*]) *h_0*\[*i*]) << 6),
+
+and the whitening weights are *w11* = *R11* >>> *sh* and *w01* = *R01* >>> *sh*,
+with *sh* = max(0, ``bitlen``\(\|*R11*\| OR \|Re *R01*\| OR \|Im *R01*\|) - 11), so
+that each weight fits 12 bits.
+
+Work and lanes
+~~~~~~~~~~~~~~
+
+The work of one hypothesis is 12 jobs of 18 observations and 4 real products per
+observation: ten tap jobs (*h* and *c* of one branch and tap) and two energy jobs
+(*S_0* and *S_1* in one, *X* in the other). The 96 jobs of a burst, 6,912
+multiply-accumulates, are dealt in hypothesis order to ``LANES`` real MAC lanes,
+one job a lane per round of 72 cycles. A reduction unit with two multipliers
+forms *Q* and *E* from each round's results while the next round runs, keeps
+the taps of the best hypothesis, and forms the weights after the last round.
+
+The training stage lasts 72 ceil(96 / ``LANES``) + 64 cycles: window preload,
+rounds, the last round's reduction, *R01* and the weight shift.
+
+=========  ======  ==========  ========  ===============
+``LANES``  rounds  stage       ends at   slack to 1,232
+=========  ======  ==========  ========  ===============
+6          16      1,216       1,224     8
+8          12      928         936       296
+12         8       640         648       584
+=========  ======  ==========  ========  ===============
+
+``LANES`` below 6 would end after the whitening filter starts.
+
+Whitening filter
+----------------
+
+The whitening filter combines the two branches of *tau**:
+*z_k* = ``sat_12``\((*w11* *y_0,k* - *w01* *y_1,k*) >>> *A*), where *y_b,k* is branch
+*b* of sample bank word 2\ *k* + *tau** (zero beyond word 319). The combined
+channel is *g_full,i* = *w11* *h_0*\[*i*] - *w01* *h_1*\[*i*] with *h* of *tau**, and
+*A* = max(0, ``bitlen``\(OR of \|Re *g_full,i*\| and \|Im *g_full,i*\| over *i*) - 9), so
+that *g_i* = *g_full,i* >>> *A* fits 10 bits.
+
+A matched filter and the channel autocorrelation follow, on one scale:
+
+- *mf_k* = sum over *i* = 0..4 of conj(*g_i*) *z*\ :sub:`k+i`,
+- *rho_full,l* = sum over *i* = 0..4-*l* of conj(*g_i*) *g*\ :sub:`i+l`, *l* = 0 to 4,
+- *B* = max(0, ``bitlen``\(Re *rho_full,0*) - 6),
+- *x_k* = ``sat_8``\(*mf_k* >>> *B*) and *rho_l* = ``sat_8``\(*rho_full,l* >>> *B*), *l* = 1 to 4.
+
+*x_k* of the left half is written to address *j* of ``u_white_left`` and of the
+right half to address *j* of ``u_white_right``, real part in bits 15:8 and
+imaginary part in bits 7:0. The filter first runs the tap pairs through the
+combining datapath to find *A* and *g*, then *g* through the matched filter to
+give *rho*, then symbols 3 to 70 and 93 to 160.
+
+Sequence estimators
+-------------------
+
+Both estimators use the Ungerboeck branch metric, which needs only additions
+once *x* and *rho* are known:
+
+    *BM* = Re(conj(*s*\(*d_j*)) (*x_j* - sum over *l* = 1..4 of *rho_l* *s*\(*d*\ :sub:`j-l`)))
+
+where *j* counts in processing order. The right estimator runs forward in time
+with *rho_l*; the left one runs backward in time, for which the same metric holds
+with conj(*rho_l*). The path metric is maximized.
+
+State. State *p* = 4\ *e* + *d* holds the newest symbol *d* and the subset bit *e*
+of the symbol before it, 8 states. Its predecessors are the 4 states whose
+symbol has subset bit *e*, taken in order of that symbol, then of their own
+subset bit (candidate 0 to 3). The symbols further back come from each state's
+survivor: every state keeps the two symbols before its newest one.
+
+Per-survivor metrics. In each step, for every state *P* and each of its four
+predecessors *Q*, the estimator forms
+*W* = *x*\ :sub:`j+1` - *rho_1* *s*\(*d_P*) - *rho_2* *s*\(*d_Q*) - *rho_3* *s*\(*Q* older 1) - *rho_4* *s*\(*Q* older 2),
+and *U* = Re *W* + Im *W*, *V* = Re *W* - Im *W*. When the step selects *Q* for *P*,
+it keeps that *U* and *V*, so that the next step's branch metrics out of *P* are
++U, +V, -V and -U for symbols 0 to 3, with no arithmetic left but the add.
+This is the per-survivor tail term of the estimator: taps 2 to 4 act through
+the survivor, selected with the state.
+
+Add-compare-select. Path metrics are 16 bits and wrap. Candidate *c* of state *N*
+is *PM_P* + *BM_P*\(*d_N*). Candidates 0 and 1 and candidates 2 and 3 are
+compared, then the two winners; a candidate wins only if its wrapped difference
+is positive, so the lower candidate wins a tie. The reliability is
+min(31, *D* >>> 3), where *D* is the wrapped difference of the final compare.
+The survivor memory word *j* holds, for state *p*, the predecessor state in bits
+8\ *p* + 7 : 8\ *p* + 5 and the reliability in bits 8\ *p* + 4 : 8\ *p*.
+
+Start. The four symbols before *j* = 0 in processing order are midamble symbols:
+*m*\[0], *m*\[1], *m*\[2], *m*\[3] for the left half and *m*\[25], *m*\[24],
+*m*\[23], *m*\[22] for the right half, newest first. The state they give has path
+metric 0 and every other state -4096. Every state starts with the two older
+known symbols as its survivor, and *W* for *j* = 0 is formed from each state's own
+symbol and the three known older symbols.
+
+Traceback. After symbol 63 the state with the greatest path metric (wrapped
+compares, in pairs 0-1, 2-3, 4-5, 6-7, then winners, lower on a tie) is traced
+back through the survivor memory. Data symbol *j* (0 to 57) on that path, with
+symbol *d* and reliability *r*, gives soft decisions 2\ *j* (bit *d*\[1]) and
+2\ *j* + 1 (bit *d*\[0]), each +*r* for a 0 bit and -*r* for a 1 bit. Each half's
+string of 704 bits is written to addresses 128 to 171 of its 256 x 16 buffer,
+word *k* holding string bits 16\ *k* + 15 to 16\ *k*.
+
+Burst schedule
+--------------
+
+Cycle *c* is the core clock edge *R* + *c*, where *R* reads the burst's last sample
+from the crossing FIFO. The sequencer starts every stage at a fixed cycle, so
+the output time does not depend on ``LANES``.
+
+==========================================  ======  ==================  =============
+stage                                       start   length              end
+==========================================  ======  ==================  =============
+derotate, store last word, swap banks       0       8                   8
+training, 8 hypotheses, weights             8       72 ceil(96/L) + 64  1,224 at L=6
+whitening filter, both halves               1,232   168                 1,400
+estimators, 64 symbols each                 1,400   72                  1,472
+traceback, soft decisions into buffers      1,472   72                  1,544
+output packet (header and 44 words)         1,556   45                  1,600
+==========================================  ======  ==================  =============
+
+The whitening filter takes 24 cycles more than a plain pass over the 136
+symbols, because it computes the combined channel and its autocorrelation in its
+own datapath before the samples. The header leaves at 1,556 and word *k* at
+1,557 + *k*.
