@@ -224,3 +224,147 @@ The whitening filter takes 24 cycles more than a plain pass over the 136
 symbols, because it computes the combined channel and its autocorrelation in its
 own datapath before the samples. The header leaves at 1,556 and word *k* at
 1,557 + *k*.
+
+Units
+-----
+
+======================  ==========================  ============  ==========================================
+unit                    module                      planned cells  contents
+======================  ==========================  ============  ==========================================
+input stage             ``sadr_input``              1,400         input registers, 8-word crossing FIFO with
+                                                                  Gray pointers, packet split, derotation
+sample buffer           ``sadr_sample_buffer``      500           two 512 x 64 banks, ping-pong, bank-select
+                                                                  mux and data register
+training array          ``sadr_training``           9,000 at L=8  ``LANES`` MAC lanes, reduction, weights
+whitening filter        ``sadr_whitening``          2,600         combining datapath, matched filter
+estimator (two copies)  ``sadr_rsse``               6,500 each    per-survivor metrics, ACS, traceback
+output packer           ``sadr_packer``             1,400         fixed schedule, status queue of 16
+register map            ``sadr_regmap``             1,200         registers, flags, lock, table access
+burst sequencer         ``sadr_sequencer``          300           cycle counter, stage start strobes
+memory BIST             ``sadr_mbist``              1,600         March C- controller
+wrappers                ``sadr_sram_*``,            1,000         macros, local BIST stages, clock gates,
+                        ``sadr_clock_gate``,                      synchronizers
+                        ``sadr_sync``
+total                   ``sadr_eq``                 32,000
+======================  ==========================  ============  ==========================================
+
+``LANES`` (6 to 12) is set after the first synthesis to bring the count nearest
+32,000. The run record gives the counts per unit.
+
+Clocks, resets and modes
+------------------------
+
+============  ============  =========================================  =======================
+clock         port          period                                     domain
+============  ============  =========================================  =======================
+core clock    ``core_clk``  8.547 ns (117 MHz, 9 x the 13 MHz reference)  all but the FIFO write side
+sample clock  ``smp_clk``   38.462 ns (26 MHz)                         input registers, FIFO
+                                                                       write side
+============  ============  =========================================  =======================
+
+The clocks are asynchronous. Three signals cross: the FIFO write pointer (Gray
+coded, into the core domain through four stages), the FIFO read pointer (Gray,
+into the sample domain through two stages) and each reset (two stages into the
+other domain). The FIFO words themselves are read only once the synchronized
+write pointer shows them.
+
+The write pointer takes two stages more than the sample reset so that, when
+``smp_rst_n`` clears the write pointer, the core has blocked its reads and
+cleared its packet parser before the cleared pointer arrives. Without this a
+cleared pointer could arrive first and the core would read stale words.
+
+=======  =======================================  ====================================================
+mode     clocks                                   case analysis
+=======  =======================================  ====================================================
+func     both at their periods                    ``scan_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+shift    both clock ports at 40 ns (25 MHz)       ``scan_mode`` 1, ``bist_mode`` 0, ``scan_en`` free
+bist     core 8.547 ns, sample 38.462 ns          ``scan_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+=======  =======================================  ====================================================
+
+Clock uncertainty is 0.26 ns for setup and 0.05 ns for hold in every mode. Setup
+is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% derates early and late.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Eight chains shift at 25 MHz, chains 0 to 6
+on the core clock and chain 7 on the sample clock, so no chain changes clock.
+Chains are stitched by placement, and none ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` behind ``sadr_clock_gate``, with the test
+enable on ``scan_en``. The training lanes, the whitening filter, each estimator
+and the BIST controller are gated when idle.
+
+The memory BIST controller in ``sadr_mbist`` runs March C- (ten operations a
+word) on every macro through its BIST pins at the core clock, all seven macros at
+once, each wrapper ignoring addresses beyond its depth. A local stage in each
+wrapper expands the data bit to the whole word and compares the read data one
+cycle later. ``A_BIST_EN`` comes from a core-clock register, and every ``A_MEN``
+and ``A_BIST_MEN`` is low for one cycle before and after it changes. ``A_CLK``
+and ``A_BIST_CLK`` are on one clock net. The test takes about 5,130 cycles.
+
+Timing budget
+-------------
+
+The period is 8.547 ns. With 0.26 ns of uncertainty and the 5% late derate, a
+register-to-register path has about 7.6 ns for clock-to-output, logic and setup.
+
+- Sample read: address register, 512 x 64 access (6.42 ns at the slow corner,
+  6.74 ns derated), bank-select mux and data register. About 0.8 ns is left for
+  wire and clock skew, so the two banks face each other across an 80 um channel
+  and the mux and data register sit between their pins.
+- Coefficient read: the data register sits at the table's pins, and a second
+  stage, one register for every two lanes, drives the lanes. The sample word is
+  broadcast the same way, so no register drives more than two lanes.
+- Add-compare-select: path metric register, add of the registered branch
+  metric, two levels of compare, select, and back. All branch metric candidates
+  are formed one step ahead. Path metrics wrap, so the loop has no
+  normalization.
+- West inputs have 45% of the sample period (17.3 ns) outside and are
+  registered at the pin, leaving 21 ns inside. East outputs have 3.4 ns outside
+  and 5.1 ns inside, from registers beside the east pins.
+
+Floorplan
+---------
+
+=====================  ===========  =============  ==========
+macro                  kit shape    size (um)      count
+=====================  ===========  =============  ==========
+sample banks, table    512 x 64     784.48 x 191.34  3
+whitening buffers      256 x 16     236.80 x 118.78  2
+survivor memories      64 x 64      784.48 x 64.36   2
+=====================  ===========  =============  ==========
+
+The macros cover 0.608 mm2. At 52% starting utilization (cells and macros of the
+synthesized netlist over the core) and about 0.54 mm2 of cells the core is near
+2.2 mm2, or 2,100 x 1,050 um at 2:1 with the long side east-west. The outline is
+fixed at RTL freeze from the synthesized area; the run record gives the figures.
+
+===================  ===================================================  ===========
+block                place                                                orientation
+===================  ===================================================  ===========
+``u_sample_bank0``   north-west corner, against the north edge            pins south
+``u_sample_bank1``   below bank 0, 80 um channel between the pin edges    pins north
+``u_coef_table``     south-west corner, against the south edge            pins north
+input, register map  west band between bank 1 and the table
+training array       west band and the middle, east of the banks
+``u_white_left``     north edge, against the halo of ``u_survivor_left``
+``u_white_right``    south edge, against the halo of ``u_survivor_right``
+whitening filter     middle, between the two 256 x 16 buffers
+``u_survivor_left``  north-east corner
+``u_survivor_right`` south-east corner
+estimators           below and above their survivor memories
+output packer        east middle, beside the east pins
+===================  ===================================================  ===========
+
+Data flows west to east through the middle band, and no signal has to cross a
+512 x 64 strip, since the sample read leaves the bank channel at its east end and
+the table faces the lanes. Macro halos are 20 um. West pins lie between bank 1
+and the table, east pins in the middle of the east edge, and south pins (clock,
+reset, scan and BIST) in the gap between the halos of ``u_coef_table`` and
+``u_white_right``. The north edge has no pins.
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
+east-west, which also cross the SRAM supply pins on Metal4, and TopMetal1 straps
+north-south, which are the block's supply pins. TopMetal2 is left to the chip.
+The static IR drop is at most 3% per rail.

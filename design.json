@@ -1,0 +1,27 @@
+{
+  "top": "sadr_eq",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.547, "target_ns": 8.547},
+    {"port": "smp_clk", "period_ns": 38.462, "target_ns": 38.462}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "smp_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sadr_eq_tb",
+    "files": ["tb/sadr_eq_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sadr_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sadr_eq_func.sdc"]},
+  "goal": {"figure": "bench_max_latency_max_cycles", "claimed": 1600},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it,
+looking for faults they could show with a concrete case: ordinary operation,
+limits, errors and mode changes, and budgets. Each row gives the failing case,
+its severity, the fix now in the specification and the test or run that covers
+it. Rows 1 to 9 come from the first review of the plan and rows 10 and 11 from a
+second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``bist_mode`` rises during a burst. ``A_BIST_EN`` changes in a cycle with a
+       table read or a bank write, which the SRAM datasheet forbids, and the
+       march overwrites a locked table.
+     - high
+     - ``A_BIST_EN`` from a core-clock register; ``A_MEN`` and ``A_BIST_MEN`` low one
+       cycle either side of a change; ``A_CLK`` and ``A_BIST_CLK`` on one net; west
+       stream dropped and ``out_valid`` low in BIST; core reset and table load
+       after every run.
+     - bench run ``test=bist``; ``bist`` mode timing at sign-off
+   * - 2
+     - A sample reset during the soft-decision packet of an earlier burst cuts the
+       packet if ``out_valid`` follows either reset.
+     - medium
+     - ``out_valid`` follows the core reset alone; a sample reset discards only the
+       arriving burst.
+     - bench run ``test=smp_reset``
+   * - 3
+     - A table write held during training, then a lock write: the held write
+       either changes a locked table or is lost unflagged.
+     - medium
+     - A lock write that arrives while a write is held takes effect after it.
+     - bench run ``test=table``
+   * - 4
+     - ``scan_en`` held by case analysis in every mode, so the shift-to-capture
+       change is never timed and shift paths get no hold repair.
+     - medium
+     - ``scan_en`` is free in ``shift`` with its 50% input delay and free in the
+       flow's constraints.
+     - ``shift`` mode timing at sign-off; the scan shift simulation
+   * - 5
+     - Status reads every sample cycle while a 45-word packet holds the east
+       stream: about 11 answers queue up.
+     - low
+     - Answers are captured when the read arrives and wait in a queue of 16.
+     - bench run ``test=status``
+   * - 6
+     - The packet needs 32 bits a cycle, but each 256 x 16 buffer gives 16 bits a
+       cycle; in burst order word 11 needs more left-half bits than can have been
+       read.
+     - high
+     - Word *k* carries bits 16\ *k* to 16\ *k* + 15 of both halves; the packer reads
+       one address of both buffers every cycle.
+     - bit-exact check of every packet against the model in every bench run
+   * - 7
+     - A 32-bit configuration write against a 64-bit table word with masks tied
+       high corrupts the other half.
+     - medium
+     - The low half is staged and the high-half write makes one 64-bit write; a high
+       half without a staged low half is dropped and flagged.
+     - bench run ``test=table``
+   * - 8
+     - The core clock pin at the middle of the south edge lands on
+       ``u_white_right``, since only a short stretch of the south edge is free of
+       macros.
+     - low
+     - ``core_clk`` and ``core_rst_n`` sit in the free gap west of ``u_white_right``.
+     - the floorplan check in CI
+   * - 9
+     - The unit budgets added up to 32,500, not the 32,000 on which area and
+       ``LANES`` rest.
+     - low
+     - Wrappers cut to 1,000 cells.
+     - cell count per unit at the first synthesis, in the run record
+   * - 10
+     - A sample reset alone while the core waits for the data word of a lock write:
+       if the cleared write pointer reaches the core before the reset, the core
+       reads a stale FIFO entry as the data word and locks the table.
+     - high
+     - The write pointer passes through two more core stages than the sample
+       reset, so the core blocks reads and clears its parser first.
+     - bench run ``test=smp_reset``
+   * - 11
+     - A configuration read of the table during training has no defined answer:
+       the single-port table is busy, and a delayed answer could block the status
+       queue for over 1,000 cycles.
+     - medium
+     - A table read during training is answered at once with data 0 and sets
+       ``BUSY``.
+     - bench run ``test=table``
