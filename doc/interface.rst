@@ -219,17 +219,18 @@ event                         effect
 ============================  ==========================================================
 ``core_rst_n`` low            every core register is cleared: processing, registers,
                               error flags, lock, status queue. ``out_valid`` is low.
-                              West words are dropped from the time the sample domain
-                              sees the reset (two sample cycles) until it sees the
-                              release. The coefficient table keeps its contents.
+                              The sample domain sees the reset at once and drops west
+                              words until it sees the release. The coefficient table
+                              keeps its contents.
 ``smp_rst_n`` low             the arriving packet is discarded and west words are
                               dropped. A burst that has reached cycle 0 of its schedule
                               is processed and sent on time. Registers, flags, the
                               lock and the status queue are kept. ``out_valid`` is
                               unaffected.
-either reset released         the next packet must start with a header. A header taken
-                              at the first ``smp_clk`` edge after the release is
-                              accepted.
+either reset released         west words at the first two ``smp_clk`` edges after the
+                              port rises are dropped, since the release passes a
+                              two-stage synchronizer. The word at the third edge is
+                              taken, and the next packet must start with a header.
 ============================  ==========================================================
 
 Either reset clears both pointers of the crossing FIFO. The core side sees the

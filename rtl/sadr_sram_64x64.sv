@@ -1,0 +1,89 @@
+module sadr_sram_64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [5:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_hold,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic       test_men;
+  logic       test_wen;
+  logic       test_ren;
+  logic [5:0] test_addr;
+  logic       test_data;
+  logic       check;
+  logic       expected;
+  logic [7:0] mismatch;
+
+  // local test stage, addresses past 63 are skipped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_men <= 1'b0;
+      test_wen <= 1'b0;
+      test_ren <= 1'b0;
+      test_addr <= '0;
+      test_data <= 1'b0;
+      check <= 1'b0;
+      expected <= 1'b0;
+    end else begin
+      test_men <= bist_men & (bist_addr[8:6] == 3'd0);
+      test_wen <= bist_wen;
+      test_ren <= bist_ren;
+      test_addr <= bist_addr[5:0];
+      test_data <= bist_data;
+      check <= test_men & test_ren;
+      expected <= test_data;
+    end
+  end
+
+  // the compare is split over two cycles to keep it off the macro access path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= '0;
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      mismatch <= '0;
+      bist_fail <= 1'b0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        mismatch[i] <= check && rdata[8*i +: 8] != {8{expected}};
+      end
+      if (mismatch != '0) begin
+        bist_fail <= 1'b1;
+      end
+    end
+  end
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men & ~bist_hold),
+    .A_WEN(wen),
+    .A_REN(ren),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(test_men),
+    .A_BIST_WEN(test_wen),
+    .A_BIST_REN(test_ren),
+    .A_BIST_ADDR(test_addr),
+    .A_BIST_DIN({64{test_data}}),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+endmodule
