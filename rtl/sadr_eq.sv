@@ -1,5 +1,5 @@
 module sadr_eq #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        smp_clk,
   input  logic        smp_rst_n,
