@@ -1,0 +1,11 @@
+Runs
+====
+
+One row per run that decided something. Slack at the slow corner in ns; hold
+at the fast corner; overflow from global routing; DRC from the sign-off deck.
+
+===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
+run  commit      stage reached    WNS      TNS       hold    overflow  DRC    cell area (um2)    record
+===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
+01   6f1d9d7     placement        -1.637   -317.1    --      --        --     2,183,027 (60%)    01_first_placement
+===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
