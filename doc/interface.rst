@@ -139,7 +139,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word (header bits 7:0). Unlisted
-addresses read as zero, ignore writes and set ``REQUEST``.
+addresses read as zero, ignore writes and set ``REQUEST``. Writes to read-only
+registers are ignored and set no flag. Unused bits read as zero.
 
 =======  ==============  ======  ==========================================================
 address  name            access  function
@@ -151,7 +152,7 @@ address  name            access  function
 0x02     ``ERROR``       W1C     error flags, below
 0x03     ``IRQ_ENABLE``  RW      bits 7:0, enable of each error flag onto ``out_irq``
 0x04     ``LOCK``        W1S     bit 0: writing 1 freezes the coefficient table until a
-                                 core reset; writing 0 has no effect
+                                 core reset; writing 0 has no effect; reads the lock
 0x05     ``TABLE_ADDR``  RW      bits 8:0, table word address
 0x06     ``TABLE_LO``    RW      write: stages bits 31:0 of a table word;
                                  read: bits 31:0 of the table word at ``TABLE_ADDR``
@@ -186,7 +187,9 @@ The table is a 512 x 64 memory with 64 words for each training sequence code
 (section "Training"). A table word is written as a ``TABLE_LO`` write, which
 stages the low half and sets the staged flag, then a ``TABLE_HI`` write, which
 makes one 64-bit write and clears the flag. A ``TABLE_HI`` write without a
-staged low half is dropped and sets ``ORDER``. ``TABLE_ADDR`` increments on
+staged low half is dropped and sets ``ORDER``. A dropped ``TABLE_HI`` write
+leaves the staged half and ``TABLE_ADDR`` as they were and sets one flag, the
+first that applies of ``LOCKED``, ``ORDER`` and ``HELD``. ``TABLE_ADDR`` increments on
 every accepted ``TABLE_HI`` write, wrapping from 511 to 0.
 
 Requests that meet on the table:
@@ -228,10 +231,14 @@ event                         effect
                               lock and the status queue are kept. ``out_valid`` is
                               unaffected.
 either reset released         west words at the first two ``smp_clk`` edges after the
-                              port rises are dropped, since the release passes a
-                              two-stage synchronizer. The word at the third edge is
-                              taken, and the next packet must start with a header.
+                              later of the two ports rises are dropped, since the
+                              release passes a two-stage synchronizer. The word at
+                              the third edge is taken, and the next packet must
+                              start with a header.
 ============================  ==========================================================
+
+A packet discarded by a reset sets no flag. The west stream's behaviour in
+``scan_mode`` is not specified.
 
 Either reset clears both pointers of the crossing FIFO. The core side sees the
 sample-domain reset two core cycles before the cleared write pointer, so no
