@@ -1,0 +1,61 @@
+BENCH_BUILD := build/bench
+BENCH_PERIOD_NS := 8.547
+BENCH_RUNS := test=workload test=registers test=table test=training,seed=2 test=status_flood,seed=3 \
+	test=core_reset,seed=4 test=sample_reset,seed=5 test=stale_fifo test=reset_min,seed=6 test=bist,seed=7 \
+	test=overrun,seed=8
+BENCH_LANES := 6 12
+BENCH_LANES_RUNS := test=workload test=training,seed=2
+
+BENCH_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_SRAM = $(addprefix $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_, \
+	512x64_c2_bm_bist.v 256x16_c2_bm_bist.v 64x64_c2_bm_bist.v core_behavioral_bm_bist.v)
+BENCH_RTL = $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	2>/dev/null || echo rtl/*.sv))
+BENCH_TB := tb/sadr_eq_tb.sv
+BENCH_CHECKS := tb/sadr_sram_rule.sv $(wildcard tb/models/*.v)
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL \
+	--top-module sadr_eq_tb
+
+# runs every plusargs set of $$runs on the binary in $$dir, from the project root
+BENCH_LOOP = failed=0; all=$$(date +%s.%N); \
+	for run in $$runs; do \
+		log=$$dir/$$(echo $$run | tr '=,' '-_').log; \
+		start=$$(date +%s.%N); \
+		$$dir/obj/Vsadr_eq_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+		printf '%-28s %6.2f s  %s\n' "$$run" "$$seconds" "$$verdict"; \
+		grep '^FIGURE' $$log | sed 's/^/    /' || true; \
+		if [ "$$verdict" != "BENCH PASS" ]; then \
+			grep -m 5 -E '^(ERROR|BENCH FAIL)' $$log | sed 's/^/    /' || true; \
+			failed=1; \
+		fi; \
+	done; \
+	printf '%-28s %6.2f s\n' "all runs" "$$(echo "$$(date +%s.%N) - $$all" | bc)"; \
+	[ $$failed = 0 ]
+
+.PHONY: bench bench-lanes
+
+$(BENCH_BUILD)/default/obj/Vsadr_eq_tb: $(BENCH_TB) $(BENCH_CHECKS) $(BENCH_RTL)
+	@[ -n "$(BENCH_RTL)" ] || { echo "bench: no RTL files in design.json or rtl/"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)/default
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/default/obj $(BENCH_RTL) $(BENCH_SRAM) $(BENCH_CHECKS) $(BENCH_TB) \
+		> $(BENCH_BUILD)/default/build.log 2>&1 || { tail -n 30 $(BENCH_BUILD)/default/build.log; exit 1; }
+
+bench: $(BENCH_BUILD)/default/obj/Vsadr_eq_tb
+	@dir=$(BENCH_BUILD)/default; runs="$(BENCH_RUNS)"; $(BENCH_LOOP)
+
+# Verilator sets parameters of the top module only, and the top is the bench,
+# so a build copy of the bench gets the LANES override on its dut instance
+bench-lanes:
+	@[ -n "$(BENCH_RTL)" ] || { echo "bench-lanes: no RTL files in design.json or rtl/"; exit 1; }
+	@for lanes in $(BENCH_LANES); do \
+		dir=$(BENCH_BUILD)/lanes$$lanes; \
+		mkdir -p $$dir; \
+		sed "s/^  sadr_eq dut (/  sadr_eq #(.LANES($$lanes)) dut (/" $(BENCH_TB) > $$dir/sadr_eq_tb.sv; \
+		grep -q "LANES($$lanes)) dut" $$dir/sadr_eq_tb.sv || { echo "bench-lanes: dut instance not found"; exit 1; }; \
+		$(BENCH_VERILATOR) -Mdir $$dir/obj $(BENCH_RTL) $(BENCH_SRAM) $(BENCH_CHECKS) $$dir/sadr_eq_tb.sv \
+			> $$dir/build.log 2>&1 || { tail -n 30 $$dir/build.log; exit 1; }; \
+		echo "LANES = $$lanes"; \
+		runs="$(BENCH_LANES_RUNS)"; $(BENCH_LOOP) || exit 1; \
+	done
