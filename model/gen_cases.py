@@ -18,6 +18,8 @@ import sadr_model as model
 TRAINING_SEED = 2026
 CASE_SEED = 117
 CASE_COUNT = 16
+FULL_SCALE_COUNT = 2
+FULL_SCALE_AMPLITUDE = 16000.0
 PULSE_SPAN = 3
 ROLL_OFF = 0.35
 AMPLITUDE = 3000.0
@@ -146,7 +148,7 @@ def waveform(symbols, gains, delay):
     return samples
 
 
-def make_burst(rng, midamble, delay, cir_db, snr_db):
+def make_burst(rng, midamble, delay, cir_db, snr_db, amplitude=AMPLITUDE):
     symbols = burst_symbols(rng, midamble)
     wanted = waveform(symbols, random_channel(rng), delay)
     interferer_symbols = [rng.randrange(4) for _ in range(160)]
@@ -157,7 +159,7 @@ def make_burst(rng, midamble, delay, cir_db, snr_db):
     for n in range(model.SAMPLES):
         value = wanted[n] + interferer_scale * interferer[n]
         value += complex(rng.gauss(0, noise_scale), rng.gauss(0, noise_scale))
-        value *= AMPLITUDE
+        value *= amplitude
         samples.append((model.sat(int(round(value.real)), 16), model.sat(int(round(value.imag)), 16)))
     return symbols, samples
 
@@ -180,18 +182,24 @@ def main():
     rng = random.Random(CASE_SEED)
     bursts = []
     expected = []
-    summary = ["# tag tsc delay_samples cir_db snr_db tau symbol_errors_of_116"]
-    for tag in range(CASE_COUNT):
+    summary = ["# tag tsc delay_samples cir_db snr_db tau symbol_errors_of_116 peak_sample"]
+    for tag in range(CASE_COUNT + FULL_SCALE_COUNT):
         tsc = tag % 8
         delay = rng.randrange(15)
-        cir_db = (30, 15, 10, 6)[tag // 4]
+        if tag < CASE_COUNT:
+            cir_db = (30, 15, 10, 6)[tag // 4]
+            amplitude = AMPLITUDE
+        else:
+            cir_db = 20
+            amplitude = FULL_SCALE_AMPLITUDE
         snr_db = 24
-        symbols, samples = make_burst(rng, sequences[tsc], delay, cir_db, snr_db)
+        symbols, samples = make_burst(rng, sequences[tsc], delay, cir_db, snr_db, amplitude)
         result = model.equalize(samples, table, tsc, tag)
         bursts.append([model.burst_header(tag, tsc)] + [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in samples])
         expected.append(result["packet"])
         tau = result["training"]["tau"]
-        summary.append(f"{tag} {tsc} {delay} {cir_db} {snr_db} {tau} {symbol_errors(symbols, result)}")
+        peak = max(max(abs(i), abs(q)) for i, q in samples)
+        summary.append(f"{tag} {tsc} {delay} {cir_db} {snr_db} {tau} {symbol_errors(symbols, result)} {peak}")
     with open(os.path.join(out, "table.hex"), "w") as handle:
         handle.writelines(f"{word:016x}\n" for word in table)
     with open(os.path.join(out, "bursts.hex"), "w") as handle:
