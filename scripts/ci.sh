@@ -34,6 +34,8 @@ step signoff-function signoff run signoff/sadr_eq.toml --only lock,design,bench,
 step lanes make bench-lanes
 step flow make ci-flow NUM_CORES=4
 step early make early
+step reset-sim make reset-sim
+step reset-sim-negative make reset-sim-negative
 step floorplan make check-floorplan
 step floorplan-negative make check-floorplan-negative
 
