@@ -237,6 +237,8 @@ either reset released         west words at the first two ``smp_clk`` edges afte
                               start with a header.
 ============================  ==========================================================
 
+The count holds when the release meets the synchronizers' recovery time before
+the first edge; a release inside that window can be seen one edge later.
 A packet discarded by a reset sets no flag. The west stream's behaviour in
 ``scan_mode`` is not specified.
 
