@@ -32,6 +32,9 @@ module sadr_packer (
   logic        queue_pop;
   logic [47:0] queue_front;
 
+  logic        packet_begin;
+  logic        read_valid;
+  logic [31:0] soft_data;
   logic        soft_run;
   logic [5:0]  soft_index;
   logic        status_data;
@@ -40,7 +43,7 @@ module sadr_packer (
   assign queue_front = queue[queue_head];
 
   // a status packet needs two free cycles ahead of the soft-decision packet
-  assign status_start = !test_mode && !soft_run && !packet_start && !status_data && queue_count != 5'd0;
+  assign status_start = !test_mode && !soft_run && !packet_begin && !status_data && queue_count != 5'd0;
   assign queue_pop = status_data && !test_mode;
 
   // answer queue
@@ -78,36 +81,52 @@ module sadr_packer (
     end
   end
 
-  // soft-decision packet: word k is read at packet_start + 1 + k and sent
-  // one cycle after the header
+  // buffer reads, one cycle ahead of the packet because every word is
+  // registered at the buffer pins before it is sent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_run <= 1'b0;
-      soft_index <= '0;
       rd_en <= 1'b0;
       rd_addr <= '0;
-      burst_sent <= 1'b0;
-    end else if (test_mode) begin
+      read_valid <= 1'b0;
+      soft_data <= '0;
+    end else begin
+      if (test_mode) begin
+        rd_en <= 1'b0;
+      end else if (packet_start) begin
+        rd_en <= 1'b1;
+        rd_addr <= SOFT_BASE;
+      end else if (rd_en) begin
+        rd_en <= rd_addr != SOFT_BASE + 8'(SOFT_WORDS) - 8'd1;
+        rd_addr <= rd_addr + 8'd1;
+      end
+      read_valid <= rd_en;
+      soft_data <= {left_rdata, right_rdata} & {32{read_valid}};
+    end
+  end
+
+  // soft-decision packet: with packet_start high in cycle c, the header is
+  // registered at edge c + 3 and word k at edge c + 4 + k
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_begin <= 1'b0;
       soft_run <= 1'b0;
       soft_index <= '0;
-      rd_en <= 1'b0;
       burst_sent <= 1'b0;
-    end else if (packet_start) begin
-      soft_run <= 1'b1;
+    end else if (test_mode) begin
+      packet_begin <= 1'b0;
+      soft_run <= 1'b0;
       soft_index <= '0;
-      rd_en <= 1'b1;
-      rd_addr <= SOFT_BASE;
       burst_sent <= 1'b0;
     end else begin
-      if (soft_run) begin
+      packet_begin <= packet_start;
+      if (packet_begin) begin
+        soft_run <= 1'b1;
+        soft_index <= '0;
+      end else if (soft_run) begin
         soft_index <= soft_index + 6'd1;
-        rd_en <= soft_index < SOFT_WORDS - 6'd1;
-        rd_addr <= rd_addr + 8'd1;
-      end else begin
-        rd_en <= 1'b0;
-      end
-      if (soft_run && soft_index == SOFT_WORDS) begin
-        soft_run <= 1'b0;
+        if (soft_index == SOFT_WORDS) begin
+          soft_run <= 1'b0;
+        end
       end
       burst_sent <= soft_run && soft_index == SOFT_WORDS;
     end
@@ -131,7 +150,7 @@ module sadr_packer (
         if (soft_index == 6'd0) begin
           out_data <= {4'd1, 4'd0, tag, 5'd0, tau, 5'd0, tsc};
         end else begin
-          out_data <= {left_rdata, right_rdata};
+          out_data <= soft_data;
         end
       end else if (status_data) begin
         out_valid <= 1'b1;

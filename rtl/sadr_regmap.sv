@@ -71,6 +71,11 @@ module sadr_regmap (
   logic        return_high;
   logic [7:0]  read_tag;
   logic [7:0]  return_tag;
+  logic [63:0] table_word;
+  logic        from_table;
+  logic [7:0]  status_tag;
+  logic [7:0]  status_addr;
+  logic [31:0] status_data;
 
   logic        listed;
   logic        table_read;
@@ -250,8 +255,20 @@ module sadr_regmap (
         read_high <= cmd_addr == ADDR_TABLE_HI;
         read_tag <= cmd_tag;
       end
-      return_high <= read_high;
-      return_tag <= read_tag;
+      if (read_wait) begin
+        return_high <= read_high;
+        return_tag <= read_tag;
+      end
+    end
+  end
+
+  // read data register at the table pins, held at zero outside a table read
+  // of the register map so that training reads do not toggle it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_word <= '0;
+    end else begin
+      table_word <= tbl_rdata & {64{read_return}};
     end
   end
 
@@ -259,20 +276,32 @@ module sadr_regmap (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_push <= 1'b0;
-      answer_tag <= '0;
-      answer_addr <= '0;
-      answer_data <= '0;
+      from_table <= 1'b0;
+      status_tag <= '0;
+      status_addr <= '0;
+      status_data <= '0;
     end else begin
       answer_push <= (immediate_answer || read_return) && !answer_full;
-      if (read_return) begin
-        answer_tag <= return_tag;
-        answer_addr <= return_high ? ADDR_TABLE_HI : ADDR_TABLE_LO;
-        answer_data <= return_high ? tbl_rdata[63:32] : tbl_rdata[31:0];
-      end else if (immediate_answer) begin
-        answer_tag <= cmd_tag;
-        answer_addr <= cmd_addr;
-        answer_data <= read_value;
+      from_table <= read_return;
+      if (immediate_answer) begin
+        status_tag <= cmd_tag;
+        status_addr <= cmd_addr;
+        status_data <= read_value;
       end
+    end
+  end
+
+  // answer fields, from the table register in the cycle after a table read
+  // returns
+  always_comb begin
+    if (from_table) begin
+      answer_tag = return_tag;
+      answer_addr = return_high ? ADDR_TABLE_HI : ADDR_TABLE_LO;
+      answer_data = return_high ? table_word[63:32] : table_word[31:0];
+    end else begin
+      answer_tag = status_tag;
+      answer_addr = status_addr;
+      answer_data = status_data;
     end
   end
 

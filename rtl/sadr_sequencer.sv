@@ -24,7 +24,7 @@ module sadr_sequencer #(
   localparam int TRAIN_END = TRAIN_START + 72 * ((96 + LANES - 1) / LANES) + 64;
   localparam int WHITE_START = 1232;
   localparam int RSSE_START = 1400;
-  localparam int PACKER_FIRST_READ = 1555;
+  localparam int PACKER_FIRST_READ = 1554;
   localparam int PACKER_OWNS = 1550;
   localparam int LAST_WORD = 1600;
 

@@ -18,14 +18,16 @@ module sadr_sram_512x64 (
   output logic        bist_fail
 );
 
-  logic       test_men;
-  logic       test_wen;
-  logic       test_ren;
-  logic [8:0] test_addr;
-  logic       test_data;
-  logic       check;
-  logic       expected;
-  logic [7:0] mismatch;
+  logic        test_men;
+  logic        test_wen;
+  logic        test_ren;
+  logic [8:0]  test_addr;
+  logic        test_data;
+  logic        check;
+  logic        expected;
+  logic [63:0] read_data;
+  logic        compare;
+  logic        compare_data;
 
   // local test stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,19 +50,21 @@ module sadr_sram_512x64 (
     end
   end
 
-  // the compare is split over two cycles to keep it off the macro access path
+  // read data register at the macro pins, held at zero outside a test read so
+  // that functional reads do not toggle it, and compared in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mismatch <= '0;
-      bist_fail <= 1'b0;
-    end else if (bist_clear) begin
-      mismatch <= '0;
+      read_data <= '0;
+      compare <= 1'b0;
+      compare_data <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        mismatch[i] <= check && rdata[8*i +: 8] != {8{expected}};
-      end
-      if (mismatch != '0) begin
+      read_data <= rdata & {64{check}};
+      compare <= check;
+      compare_data <= expected;
+      if (bist_clear) begin
+        bist_fail <= 1'b0;
+      end else if (compare && read_data != {64{compare_data}}) begin
         bist_fail <= 1'b1;
       end
     end
