@@ -41,34 +41,28 @@ module sadr_acs #(
   logic [8:0]  tap3_v;
   logic [8:0]  tap4_u;
   logic [8:0]  tap4_v;
-  logic [11:0] base_u_wide;
-  logic [11:0] base_v_wide;
   wire  [3:0][15:0] candidate;
+  wire  [3:0][15:0] difference;
+  wire  [3:0][11:0] next_u;
+  wire  [3:0][11:0] next_v;
+  logic        take1;
+  logic        take3;
+  logic        take_high;
   logic        keep1;
-  logic        keep3;
   logic        keep_high;
-  logic [9:0]  tail01_u;
-  logic [9:0]  tail01_v;
-  logic [9:0]  tail23_u;
-  logic [9:0]  tail23_v;
+  logic [1:0]  choice;
+  logic [3:0]  behind;
+  wire  [3:0][4:0] pair_reliability;
+  logic [4:0]  reliability;
+  logic [1:0]  pred_symbol;
+  logic [15:0] start_metric;
+  logic [15:0] best01;
+  logic [15:0] best23;
+  logic [15:0] low_metric;
   logic [11:0] next01_u;
   logic [11:0] next01_v;
   logic [11:0] next23_u;
   logic [11:0] next23_v;
-  logic [15:0] ahead;
-  logic        take1;
-  logic        take3;
-  logic        take_high;
-  logic [15:0] best01;
-  logic [15:0] best23;
-  logic [1:0]  choice;
-  logic [5:0]  ahead_low;
-  logic        ahead_saturated;
-  logic        behind_saturated;
-  logic [4:0]  ahead_reliability;
-  logic [4:0]  behind_reliability;
-  logic [4:0]  reliability;
-  logic [1:0]  pred_symbol;
 
   // own tail as a predecessor: rho_2 to rho_4 over the survivor
   assign older1_v = {~older1[0], older1[1]};
@@ -92,42 +86,66 @@ module sadr_acs #(
     end
   end
 
-  // compare in pairs, then the winners
+  // Each pairing of the final compare is subtracted beside the pair compares, and
+  // the next U and V are formed for every candidate. Both sit in modules of their
+  // own, because synthesis otherwise moves the selects in front of the subtractors,
+  // which puts a third carry chain into the loop.
+  sadr_acs_difference u_difference (
+    .candidate(candidate),
+    .difference(difference)
+  );
+
+  sadr_acs_terms u_terms (
+    .base_u(base_u),
+    .base_v(base_v),
+    .pred_tail_u(pred_tail_u),
+    .pred_tail_v(pred_tail_v),
+    .next_u(next_u),
+    .next_v(next_v)
+  );
+
+  // compare in pairs, then the winners by the sign of their difference
   assign take1 = greater(candidate[1], candidate[0]);
   assign take3 = greater(candidate[3], candidate[2]);
-  assign best01 = take1 ? candidate[1] : candidate[0];
-  assign best23 = take3 ? candidate[3] : candidate[2];
-  assign ahead = best23 + ~best01;
-  assign take_high = ~ahead[15];
+
+  for (genvar k = 0; k < 4; k++) begin : g_behind
+    assign behind[k] = difference[k][15];
+  end
+
+  assign take_high = ~behind[{take3, take1}];
   assign choice = take_high ? {1'b1, take3} : {1'b0, take1};
 
-  // reliability from the final difference, ahead holds the difference minus one
-  assign ahead_low = {1'b0, ahead[7:3]} + {5'd0, &ahead[2:0]};
+  // reliability of every pairing, from its difference minus one
+  for (genvar k = 0; k < 4; k++) begin : g_reliability
+    logic [5:0] ahead_low;
+    logic       ahead_saturated;
+    logic       behind_saturated;
+    logic [4:0] ahead_reliability;
+    logic [4:0] behind_reliability;
 
-  assign ahead_saturated = |ahead[15:8] || ahead_low[5];
-  assign behind_saturated = ~&ahead[15:8];
-  assign ahead_reliability = ahead_saturated ? 5'd31 : ahead_low[4:0];
-  assign behind_reliability = behind_saturated ? 5'd31 : ~ahead[7:3];
-  assign reliability = take_high ? ahead_reliability : behind_reliability;
+    assign ahead_low = {1'b0, difference[k][7:3]} + {5'd0, &difference[k][2:0]};
+    assign ahead_saturated = |difference[k][15:8] || ahead_low[5];
+    assign behind_saturated = ~&difference[k][15:8];
+    assign ahead_reliability = ahead_saturated ? 5'd31 : ahead_low[4:0];
+    assign behind_reliability = behind_saturated ? 5'd31 : ~difference[k][7:3];
+    assign pair_reliability[k] = behind[k] ? behind_reliability : ahead_reliability;
+  end
 
+  assign reliability = pair_reliability[{take3, take1}];
   assign pred_symbol = choice[1] ? PRED_SYMBOL1 : PRED_SYMBOL0;
-
-  // U and V of the two pair winners, ready with the final compare. The first step
-  // keeps candidate 0, whose tail then holds the known symbols.
-  assign keep1 = take1 && !init;
-  assign keep3 = take3 && !init;
-  assign keep_high = take_high && !init;
-  assign tail01_u = keep1 ? pred_tail_u[1] : pred_tail_u[0];
-  assign tail01_v = keep1 ? pred_tail_v[1] : pred_tail_v[0];
-  assign tail23_u = keep3 ? pred_tail_u[3] : pred_tail_u[2];
-  assign tail23_v = keep3 ? pred_tail_v[3] : pred_tail_v[2];
-  assign base_u_wide = {{2{base_u[9]}}, base_u};
-  assign base_v_wide = {{2{base_v[9]}}, base_v};
-  assign next01_u = base_u_wide - {tail01_u[9], tail01_u, 1'b0};
-  assign next01_v = base_v_wide - {tail01_v[9], tail01_v, 1'b0};
-  assign next23_u = base_u_wide - {tail23_u[9], tail23_u, 1'b0};
-  assign next23_v = base_v_wide - {tail23_v[9], tail23_v, 1'b0};
   assign field = {choice[0], pred_symbol, reliability};
+
+  // The first step keeps candidate 0, whose tail then holds the known symbols.
+  assign keep1 = take1 && !init;
+  assign keep_high = take_high && !init;
+  assign start_metric = start_state ? 16'h0000 : 16'hF000;
+  assign best01 = take1 ? candidate[1] : candidate[0];
+  assign best23 = take3 ? candidate[3] : candidate[2];
+  assign low_metric = init ? start_metric : best01;
+  assign next01_u = keep1 ? next_u[1] : next_u[0];
+  assign next01_v = keep1 ? next_v[1] : next_v[0];
+  assign next23_u = take3 ? next_u[3] : next_u[2];
+  assign next23_v = take3 ? next_v[3] : next_v[2];
 
   // The compare is wrong only for a difference of exactly 2^15. With 8-bit x and rho a
   // branch metric stays within 1,280, so candidates never differ by more than 9,216.
@@ -144,11 +162,7 @@ module sadr_acs #(
       older1 <= '0;
       older2 <= '0;
     end else begin
-      if (init) begin
-        metric <= start_state ? 16'h0000 : 16'hF000;
-      end else begin
-        metric <= take_high ? best23 : best01;
-      end
+      metric <= keep_high ? best23 : low_metric;
       u <= keep_high ? next23_u : next01_u;
       v <= keep_high ? next23_v : next01_v;
       if (preload) begin

@@ -169,6 +169,8 @@ module sadr_rsse #(
   logic [3:0][8:0]  tap3;
   logic [3:0][8:0]  tap4;
   logic [7:0]       known;
+  logic [8:0]       known_tap2_u;
+  logic [8:0]       known_tap2_v;
   logic [15:0]      x;
   logic [3:0][9:0]  base_u;
   logic [3:0][9:0]  base_v;
@@ -181,6 +183,8 @@ module sadr_rsse #(
       tap3 <= '0;
       tap4 <= '0;
       known <= '0;
+      known_tap2_u <= '0;
+      known_tap2_v <= '0;
     end else begin
       rho1_re <= rho[15:8];
       rho1_im <= rho[7:0];
@@ -188,8 +192,18 @@ module sadr_rsse #(
       tap3 <= taps(rho[47:32]);
       tap4 <= taps(rho[63:48]);
       known <= history;
+      known_tap2_u <= known_tap(rho[31:16], history[3:2]);
+      known_tap2_v <= known_tap(rho[31:16], {~history[2], history[3]});
     end
   end
+
+  // The first step's rho_2 term is selected here, ahead of the register, because the
+  // select would otherwise sit in front of the tail and term adders.
+  function automatic logic [8:0] known_tap(input logic [15:0] value, input logic [1:0] symbol);
+    logic [3:0][8:0] all;
+    all = taps(value);
+    return all[symbol];
+  endfunction
 
   function automatic logic [3:0][8:0] taps(input logic [15:0] value);
     logic [8:0] re;
@@ -240,19 +254,17 @@ module sadr_rsse #(
 
   // start from the four known symbols, through candidate 0 of every state
   logic [2:0]      start_state;
-  logic [1:0]      known1_v;
   wire  [3:0][8:0] tap2_u;
   wire  [3:0][8:0] tap2_v;
 
   assign start_state = {known[3] ^ known[2], known[1:0]};
-  assign known1_v = {~known[2], known[3]};
 
-  assign tap2_u[0] = init ? tap2[known[3:2]] : tap2[0];
-  assign tap2_u[1] = init ? tap2[known[3:2]] : tap2[1];
+  assign tap2_u[0] = init ? known_tap2_u : tap2[0];
+  assign tap2_u[1] = init ? known_tap2_u : tap2[1];
   assign tap2_u[2] = tap2[2];
   assign tap2_u[3] = tap2[3];
-  assign tap2_v[0] = init ? tap2[known1_v] : tap2[2];
-  assign tap2_v[1] = init ? tap2[known1_v] : tap2[0];
+  assign tap2_v[0] = init ? known_tap2_v : tap2[2];
+  assign tap2_v[1] = init ? known_tap2_v : tap2[0];
   assign tap2_v[2] = tap2[3];
   assign tap2_v[3] = tap2[1];
 

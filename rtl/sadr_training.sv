@@ -114,6 +114,7 @@ module sadr_training #(
   // presentation five cycles after the reads, products four cycles later
   logic       presenting;
   logic [1:0] slot;
+  logic [1:0] slot_next;
   logic [4:0] present_observation;
   logic [3:0] present_round;
   logic [3:0] present_tau;
@@ -128,6 +129,7 @@ module sadr_training #(
   logic       done_correlation;
   logic       done_product;
 
+  assign slot_next = started[4] ? 2'd0 : (presenting || computing ? slot + 2'd1 : slot);
   assign present_window_end = slot == 2'd3;
   assign present_round_end = present_window_end && present_observation == LAST_OBSERVATION;
   assign present_kind_sum = {1'b0, present_kind} + STEP;
@@ -147,15 +149,14 @@ module sadr_training #(
       done_correlation <= 1'b0;
       done_product <= 1'b0;
     end else begin
+      slot <= slot_next;
       if (started[4]) begin
         presenting <= 1'b1;
-        slot <= '0;
         present_observation <= '0;
         present_round <= '0;
         present_tau <= '0;
         present_kind <= '0;
       end else if (presenting) begin
-        slot <= slot + 2'd1;
         if (present_window_end) begin
           present_observation <= present_round_end ? 5'd0 : present_observation + 5'd1;
         end
@@ -169,8 +170,6 @@ module sadr_training #(
             present_kind <= present_kind_sum[3:0];
           end
         end
-      end else if (computing) begin
-        slot <= slot + 2'd1;
       end
       if (started[8]) begin
         computing <= 1'b1;
@@ -267,6 +266,7 @@ module sadr_training #(
       .table_word(table_pair[l / 2]),
       .present(presenting),
       .slot(slot),
+      .slot_next(slot_next),
       .first_tau(present_tau[2:0]),
       .fetch_advance(presenting && present_round_end),
       .compute_load(presenting && present_window_end && present_observation == 5'd0),

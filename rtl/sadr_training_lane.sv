@@ -10,6 +10,7 @@ module sadr_training_lane #(
   input  logic [63:0] table_word,
   input  logic        present,
   input  logic [1:0]  slot,
+  input  logic [1:0]  slot_next,
   input  logic [2:0]  first_tau,
   input  logic        fetch_advance,
   input  logic        compute_load,
@@ -149,7 +150,6 @@ module sadr_training_lane #(
 
   // one real product a cycle
   logic        compute_tap;
-  logic        compute_energy;
   logic        compute_cross;
   logic [2:0]  compute_tap_index;
   logic [15:0] factor_x;
@@ -163,30 +163,48 @@ module sadr_training_lane #(
   logic        sum_clear;
 
   assign compute_tap = compute_kind < 4'd10;
-  assign compute_energy = compute_kind == KIND_ENERGY;
   assign compute_cross = compute_kind == KIND_CROSS;
   assign compute_tap_index = compute_kind >= 4'd5 ? 3'(compute_kind - 4'd5) : compute_kind[2:0];
 
-  always_comb begin
-    case (slot)
-      2'd0: begin
-        factor_x = a_re;
-        factor_y = compute_energy ? a_re : b_re;
-      end
-      2'd1: begin
-        factor_x = a_im;
-        factor_y = compute_energy ? a_im : b_im;
-      end
-      2'd2: begin
-        factor_x = compute_energy ? b_re : a_re;
-        factor_y = compute_energy ? b_re : b_im;
-      end
-      default: begin
-        factor_x = compute_energy ? b_im : a_im;
-        factor_y = compute_energy ? b_im : b_re;
-      end
-    endcase
+  // The operand selects are decoded a cycle ahead, from the next slot and kind, so
+  // that the slot count and its decode stay out of the multiplier path. One-hot over
+  // a_re, a_im, b_re and b_im.
+  logic       energy_next;
+  logic [3:0] select_x;
+  logic [3:0] select_y;
+
+  assign energy_next = (compute_load ? fetch_kind : compute_kind) == KIND_ENERGY;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_x <= 4'b0001;
+      select_y <= 4'b0100;
+    end else begin
+      case (slot_next)
+        2'd0: begin
+          select_x <= 4'b0001;
+          select_y <= energy_next ? 4'b0001 : 4'b0100;
+        end
+        2'd1: begin
+          select_x <= 4'b0010;
+          select_y <= energy_next ? 4'b0010 : 4'b1000;
+        end
+        2'd2: begin
+          select_x <= energy_next ? 4'b0100 : 4'b0001;
+          select_y <= energy_next ? 4'b0100 : 4'b1000;
+        end
+        default: begin
+          select_x <= energy_next ? 4'b1000 : 4'b0010;
+          select_y <= energy_next ? 4'b1000 : 4'b0100;
+        end
+      endcase
+    end
   end
+
+  assign factor_x = ({16{select_x[0]}} & a_re) | ({16{select_x[1]}} & a_im)
+                  | ({16{select_x[2]}} & b_re) | ({16{select_x[3]}} & b_im);
+  assign factor_y = ({16{select_y[0]}} & a_re) | ({16{select_y[1]}} & a_im)
+                  | ({16{select_y[2]}} & b_re) | ({16{select_y[3]}} & b_im);
 
   sadr_clock_gate u_product_gate (
     .clk(clk),

@@ -300,7 +300,7 @@ module sadr_training_reduce #(
   logic [43:0] operand_a;
   logic [43:0] operand_b;
   logic        subtract;
-  logic [43:0] wide;
+  wire  [43:0] wide;
 
   always_comb begin
     operand_a = '0;
@@ -343,7 +343,14 @@ module sadr_training_reduce #(
     endcase
   end
 
-  assign wide = operand_a + (operand_b ^ {44{subtract}}) + {43'd0, subtract};
+  sadr_adder #(
+    .WIDTH(44)
+  ) u_wide_adder (
+    .augend(operand_a),
+    .addend(operand_b ^ {44{subtract}}),
+    .carry_in(subtract),
+    .sum(wide)
+  );
 
   // weight shift
   logic [40:0] absolute;

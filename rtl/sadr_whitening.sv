@@ -322,67 +322,106 @@ module sadr_whitening (
     end
   end
 
-  wire [4:0][21:0] product_re;
-  wire [4:0][21:0] product_im;
-  wire [4:0][23:0] product_sum;
-
-  for (genvar i = 0; i < 5; i++) begin : g_tap
-    wire [21:0] tap_re;
-    wire [21:0] tap_im;
-    wire [23:0] tap_sum;
-
-    sadr_multiplier #(.WIDTH_A(12), .WIDTH_B(10)) u_re (
-      .multiplicand(window_re[i]),
-      .multiplier(g_re[i]),
-      .product(tap_re)
-    );
-
-    sadr_multiplier #(.WIDTH_A(12), .WIDTH_B(10)) u_im (
-      .multiplicand(window_im[i]),
-      .multiplier(g_im[i]),
-      .product(tap_im)
-    );
-
-    sadr_multiplier #(.WIDTH_A(13), .WIDTH_B(11)) u_sum (
-      .multiplicand(window_sum[i]),
-      .multiplier(g_difference[i]),
-      .product(tap_sum)
-    );
-
-    assign product_re[i] = tap_re;
-    assign product_im[i] = tap_im;
-    assign product_sum[i] = tap_sum;
-  end
-
+  // The five taps of each sum stay in carry-save form until the filtered output, so
+  // their carry chain falls into the next cycle, which has time to spare.
   logic [26:0] sum_re;
   logic [26:0] sum_im;
   logic [26:0] sum_cross;
+  logic [26:0] carry_re;
+  logic [26:0] carry_im;
+  logic [26:0] carry_cross;
+  wire  [26:0] sum_re_next;
+  wire  [26:0] sum_im_next;
+  wire  [26:0] sum_cross_next;
+  wire  [26:0] carry_re_next;
+  wire  [26:0] carry_im_next;
+  wire  [26:0] carry_cross_next;
+
+  sadr_product_tree #(.WIDTH_A(12), .WIDTH_B(10), .TERMS(5), .WIDTH_P(27)) u_filter_re (
+    .multiplicand(window_re),
+    .multiplier(g_re),
+    .sum(sum_re_next),
+    .carry(carry_re_next)
+  );
+
+  sadr_product_tree #(.WIDTH_A(12), .WIDTH_B(10), .TERMS(5), .WIDTH_P(27)) u_filter_im (
+    .multiplicand(window_im),
+    .multiplier(g_im),
+    .sum(sum_im_next),
+    .carry(carry_im_next)
+  );
+
+  sadr_product_tree #(.WIDTH_A(13), .WIDTH_B(11), .TERMS(5), .WIDTH_P(27)) u_filter_cross (
+    .multiplicand(window_sum),
+    .multiplier(g_difference),
+    .sum(sum_cross_next),
+    .carry(carry_cross_next)
+  );
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
       sum_im <= '0;
       sum_cross <= '0;
+      carry_re <= '0;
+      carry_im <= '0;
+      carry_cross <= '0;
     end else begin
-      sum_re <= 27'(signed'(product_re[0])) + 27'(signed'(product_re[1])) + 27'(signed'(product_re[2]))
-              + 27'(signed'(product_re[3])) + 27'(signed'(product_re[4]));
-      sum_im <= 27'(signed'(product_im[0])) + 27'(signed'(product_im[1])) + 27'(signed'(product_im[2]))
-              + 27'(signed'(product_im[3])) + 27'(signed'(product_im[4]));
-      sum_cross <= 27'(signed'(product_sum[0])) + 27'(signed'(product_sum[1])) + 27'(signed'(product_sum[2]))
-                 + 27'(signed'(product_sum[3])) + 27'(signed'(product_sum[4]));
+      sum_re <= sum_re_next;
+      sum_im <= sum_im_next;
+      sum_cross <= sum_cross_next;
+      carry_re <= carry_re_next;
+      carry_im <= carry_im_next;
+      carry_cross <= carry_cross_next;
     end
   end
 
+  // Filtered output from the carry-save sums, three rows into two at a time. The
+  // real part is subtracted as the complement of both its rows plus two.
+  logic [1:0][26:0] re_rows_first;
+  logic [1:0][26:0] re_rows;
+  logic [1:0][26:0] im_rows_first;
+  logic [1:0][26:0] im_rows_second;
+  logic [1:0][26:0] im_rows_joined;
+  logic [1:0][26:0] im_rows;
+  logic [26:0]      filtered_re;
+  logic [26:0]      filtered_im;
+
+  assign re_rows_first = carry_save(sum_re, carry_re, sum_im, 1'b0);
+  assign re_rows = carry_save(re_rows_first[0], re_rows_first[1], carry_im, 1'b0);
+  assign im_rows_first = carry_save(sum_cross, carry_cross, ~sum_re, 1'b1);
+  assign im_rows_second = carry_save(~carry_re, sum_im, carry_im, 1'b0);
+  assign im_rows_joined = carry_save(im_rows_first[0], im_rows_first[1], im_rows_second[0], 1'b0);
+  assign im_rows = carry_save(im_rows_joined[0], im_rows_joined[1], im_rows_second[1], 1'b0);
+
+  sadr_adder #(.WIDTH(27)) u_filtered_re_adder (
+    .augend(re_rows[0]),
+    .addend(re_rows[1]),
+    .carry_in(1'b0),
+    .sum(filtered_re)
+  );
+
+  sadr_adder #(.WIDTH(27)) u_filtered_im_adder (
+    .augend(im_rows[0]),
+    .addend(im_rows[1]),
+    .carry_in(1'b1),
+    .sum(filtered_im)
+  );
+
+  // sum and carry of three rows, a one into the free carry bit
+  function automatic logic [1:0][26:0] carry_save(input logic [26:0] a, input logic [26:0] b,
+                                                  input logic [26:0] c, input logic one);
+    logic [26:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {{majority[25:0], one}, a ^ b ^ c};
+  endfunction
+
   // scale B, x and rho
-  logic [26:0] filtered_re;
-  logic [26:0] filtered_im;
   logic [4:0]  scale_b;
   logic [4:0]  length_b;
   logic [7:0]  x_re;
   logic [7:0]  x_im;
 
-  assign filtered_re = sum_re + sum_im;
-  assign filtered_im = sum_cross - sum_re + sum_im;
   assign length_b = bit_length27(filtered_re);
   assign x_re = saturate8($signed(filtered_re) >>> scale_b);
   assign x_im = saturate8($signed(filtered_im) >>> scale_b);

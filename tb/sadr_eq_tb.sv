@@ -3,13 +3,18 @@ module sadr_eq_tb;
   timeprecision 1fs;
 
   localparam real SMP_PERIOD_NS = 38.462;
-  localparam int CASES = 16;
+  localparam int CASES = 18;
   localparam int BURST_LEN = 640;
   localparam int PACKET_LEN = 45;
   localparam int LATENCY = 1600;
   localparam int HEADER_CYCLE = 1556;
   localparam int CROSSING_EDGES = 5;
   localparam int RESET_SMP_CYCLES = 4;
+  localparam int RELEASE_EDGES = 2;
+
+  // the release count is exact only when the synchronizers' recovery time is
+  // met, so no release is placed closer than this ahead of a sample edge
+  localparam real RECOVERY_NS = 1.0;
 
   // training window over every allowed LANES (6 to 12)
   localparam int TRAIN_START = 8;
@@ -116,6 +121,7 @@ module sadr_eq_tb;
   real half_smp_ns;
   longint unsigned rng_state;
   bit clocks_ready = 1'b0;
+  longint smp_stretch_fs = 0;
   real watchdog_ns = 4.0e6;
   int errors = 0;
   bit trace = 1'b0;
@@ -139,8 +145,12 @@ module sadr_eq_tb;
     return {random32(), random32()};
   endfunction
 
+  // $realtime is read into a variable first, since inside an arithmetic
+  // expression the simulator truncates it to whole nanoseconds
   function automatic longint now_fs();
-    return longint'($realtime * 1.0e6);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1.0e6);
   endfunction
 
   function automatic real fs_to_ns(longint t);
@@ -258,6 +268,10 @@ module sadr_eq_tb;
       smp_clk = 1'b1;
       #(half_smp_ns) smp_clk = 1'b0;
       #(half_smp_ns);
+      if (smp_stretch_fs != 0) begin
+        #(fs_to_ns(smp_stretch_fs));
+        smp_stretch_fs = 0;
+      end
     end
   end
 
@@ -308,15 +322,30 @@ module sadr_eq_tb;
       scan_in = 8'(random32());
   end
 
+  // edges since the later reset port rose, counted up to the first edge
+  // that takes a word
+  int release_edges = RELEASE_EDGES + 1;
+  longint smp_edge_fs = 0;
+
   always @(posedge smp_clk) begin
+    smp_edge_fs = now_fs();
     if (have_pending) begin
       pending.due = core_cycle + CROSSING_EDGES;
       due_queue.push_back(pending);
       have_pending = 1'b0;
     end
+    if (!smp_rst_n || !core_rst_n)
+      release_edges = 0;
+    else if (release_edges <= RELEASE_EDGES)
+      release_edges++;
+    if (in_valid && scan_mode)
+      bench_error("west word sent in scan_mode");
     if (in_valid) begin
-      if (!smp_rst_n || !core_rst_n) begin
+      if (release_edges <= RELEASE_EDGES) begin
         dropped_words++;
+        if (trace)
+          $display("%0.3f ns: %s %h dropped at release edge %0d", $realtime, in_sop ? "header" : "word", in_data,
+                   release_edges);
       end else begin
         pending = '{sop: in_sop, data: in_data, burst: driven.burst, index: driven.index, due: 0, uncertain: overrun};
         have_pending = 1'b1;
@@ -353,7 +382,6 @@ module sadr_eq_tb;
   logic [7:0] irq_enable;
   logic [8:0] table_addr;
   bit staged;
-  bit staged_known;
   logic [31:0] staged_low;
   bit lock;
   bit held;
@@ -427,7 +455,6 @@ module sadr_eq_tb;
     irq_enable = '0;
     table_addr = '0;
     staged = 1'b0;
-    staged_known = 1'b1;
     staged_low = '0;
     lock = 1'b0;
     held = 1'b0;
@@ -635,22 +662,16 @@ module sadr_eq_tb;
     answers.push_back(answer);
   endfunction
 
+  // a dropped write keeps the staged half and the address, and sets the
+  // first flag that applies of LOCKED, ORDER and HELD
   function automatic void table_write(logic [31:0] high);
     int training;
-    if (!staged_known)
-      bench_error("TABLE_HI write after a dropped table write, with no TABLE_LO write between");
-    if (!staged && lock) begin
-      set_flag(F_ORDER, 1'b0);
-      set_flag(F_LOCKED, 1'b0);
+    if (lock) begin
+      set_flag(F_LOCKED, 1'b1);
       return;
     end
     if (!staged) begin
       set_flag(F_ORDER, 1'b1);
-      return;
-    end
-    if (lock) begin
-      set_flag(F_LOCKED, 1'b1);
-      staged_known = 1'b0;
       return;
     end
     training = training_state(core_cycle);
@@ -659,7 +680,6 @@ module sadr_eq_tb;
     if (training == T_YES) begin
       if (held) begin
         set_flag(F_HELD, 1'b1);
-        staged_known = 1'b0;
         return;
       end
       held = 1'b1;
@@ -694,7 +714,6 @@ module sadr_eq_tb;
         table_addr = data[8:0];
       A_TABLE_LO: begin
         staged = 1'b1;
-        staged_known = 1'b1;
         staged_low = data;
       end
       A_TABLE_HI:
@@ -1172,11 +1191,37 @@ module sadr_eq_tb;
     wait_burst(r);
   endtask
 
-  // a reset is asserted and released between clock edges; the words in first
-  // are taken from the first smp_clk edge after the release on
-  task automatic reset_pulse(bit core, bit smp, real length_ns, bit flush, west_t first [$]);
+  // a header taken at a release edge would add an answer or set a flag
+  function automatic west_t release_probe(bit header_only);
+    logic [3:0] kinds [13];
+    kinds = '{4'h0, 4'h1, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hF};
+    case (random_range(0, header_only ? 3 : 4))
+      0, 1: return read_word(8'(random_range(0, 8)));
+      2: return word_of(1'b1, header(4'h2, 8'(random32()), 8'(random_range(3, 7))));
+      3: return word_of(1'b1, header(kinds[random_range(0, 12)], 8'(random32()), 8'(random32())));
+      default: return word_of(1'b0, random32());
+    endcase
+  endfunction
+
+  // a release inside the recovery window moves to just after the edge
+  function automatic longint clear_of_recovery(longint t);
+    longint next_edge;
+    next_edge = t + smp_period_fs - (t - smp_edge_fs) % smp_period_fs;
+    if (next_edge - t < longint'(RECOVERY_NS * 1.0e6))
+      return async_time(next_edge + 1);
+    return t;
+  endfunction
+
+  // the selected ports fall together between clock edges and rise at their
+  // own times; with flush, every word from the earlier release up to the
+  // second edge after the later one is a dropped probe, and the words of
+  // first follow from the third edge on
+  task automatic reset_release(bit core, bit smp, real core_ns, real smp_ns, bit flush, west_t first [$]);
     longint start;
-    longint release_time;
+    longint core_time;
+    longint smp_time;
+    longint earlier;
+    longint later;
     start = async_time(now_fs() + 1000);
     wait_until_fs(start);
     if (core) begin
@@ -1187,22 +1232,53 @@ module sadr_eq_tb;
       smp_rst_n = 1'b0;
       smp_reset_asserted();
     end
-    release_time = async_time(start + longint'(length_ns * 1.0e6));
+    core_time = clear_of_recovery(async_time(start + longint'(core_ns * 1.0e6)));
+    smp_time = clear_of_recovery(async_time(start + longint'(smp_ns * 1.0e6)));
+    earlier = !smp || (core && core_time < smp_time) ? core_time : smp_time;
+    later = !smp || (core && core_time > smp_time) ? core_time : smp_time;
     if (trace)
-      $display("%0.3f ns cycle %0d: reset%s%s asserted until %0.3f ns", $realtime, core_cycle,
-               core ? string'(" core") : string'(""), smp ? string'(" sample") : string'(""), fs_to_ns(release_time));
-    @(posedge smp_clk);
-    while (now_fs() + smp_period_fs < release_time)
-      @(posedge smp_clk);
-    if (flush)
-      west_queue.delete();
-    foreach (first[i])
-      west_queue.push_back(first[i]);
-    wait_until_fs(release_time);
-    if (core)
-      core_rst_n = 1'b1;
-    if (smp)
-      smp_rst_n = 1'b1;
+      $display("%0.3f ns cycle %0d: reset%s%s asserted, released at %0.3f and %0.3f ns", $realtime, core_cycle,
+               core ? string'(" core") : string'(""), smp ? string'(" sample") : string'(""),
+               fs_to_ns(earlier), fs_to_ns(later));
+    fork
+      if (core) begin
+        wait_until_fs(core_time);
+        core_rst_n = 1'b1;
+      end
+      if (smp) begin
+        wait_until_fs(smp_time);
+        smp_rst_n = 1'b1;
+      end
+      begin
+        @(posedge smp_clk);
+        while (now_fs() + smp_period_fs < later) begin
+          if (flush && now_fs() + smp_period_fs > earlier) begin
+            west_queue.delete();
+            west_queue.push_back(release_probe(1'b0));
+          end
+          @(posedge smp_clk);
+        end
+        if (flush) begin
+          west_queue.delete();
+          west_queue.push_back(release_probe(1'b0));
+          west_queue.push_back(release_probe(1'b1));
+        end
+        foreach (first[i])
+          west_queue.push_back(first[i]);
+      end
+    join
+  endtask
+
+  // length from the start of a reset_release called now to offset_fs after
+  // the sample edge that is the given number of edges away
+  function automatic real edge_length_ns(int edges, longint offset_fs);
+    longint start;
+    start = async_time(now_fs() + 1000);
+    return fs_to_ns(smp_edge_fs + longint'(edges) * smp_period_fs + offset_fs - start);
+  endfunction
+
+  task automatic reset_pulse(bit core, bit smp, real length_ns, bit flush, west_t first [$]);
+    reset_release(core, smp, length_ns, length_ns, flush, first);
   endtask
 
   task automatic reset(bit core, bit smp);
@@ -1414,11 +1490,18 @@ module sadr_eq_tb;
     cfg_write(A_LOCK, 32'h1);
     cfg_read_expect(A_LOCK, 32'h1);
     cfg_read_expect(A_STATUS, status_after(1, b) | 32'h1);
+    cfg_write(A_TABLE_HI, 32'hBBBB_BBBB);
+    cfg_read_expect(A_ERROR, 32'h08);
+    cfg_read_expect(A_TABLE_ADDR, 32'h0AC);
+    cfg_write(A_ERROR, 32'h08);
     cfg_write(A_TABLE_ADDR, 9'h0AC);
     cfg_write(A_TABLE_LO, 32'h9999_9999);
     cfg_write(A_TABLE_HI, 32'hAAAA_AAAA);
     cfg_read_expect(A_ERROR, 32'h08);
     cfg_read_expect(A_TABLE_ADDR, 32'h0AC);
+    cfg_write(A_TABLE_HI, 32'hCCCC_CCCC);
+    cfg_read_expect(A_ERROR, 32'h08);
+    cfg_read_expect(A_LOCK, 32'h1);
     table_read_word(9'h0AC);
     cfg_write(A_TABLE_ADDR, 9'h123);
     cfg_read_expect(A_TABLE_ADDR, 32'h123);
@@ -1523,6 +1606,9 @@ module sadr_eq_tb;
       bench_error("training-window accesses took too long");
     wait_cycle(r + TRAIN_END_MAX + MARGIN + 2);
     cfg_read_expect(A_STATUS, 32'h0, 32'h0000_0007);
+    cfg_read_expect(A_TABLE_ADDR, spare + 1);
+    cfg_write(A_TABLE_HI, 32'h600D_0002);
+    cfg_read_expect(A_TABLE_ADDR, spare + 2);
     table_read_word(spare);
     table_read_word(spare + 1);
     cfg_write(A_ERROR, 32'hFF);
@@ -1537,9 +1623,11 @@ module sadr_eq_tb;
     cfg_write(A_TABLE_HI, 32'h7E57_0004);
     cfg_write(A_LOCK, 32'h1);
     cfg_read_expect(A_STATUS, 32'h7, 32'h0000_0007);
+    cfg_read_expect(A_LOCK, 32'h1);
     cfg_write(A_TABLE_LO, 32'hBAD0_0003);
     cfg_write(A_TABLE_HI, 32'hBAD0_0004);
     cfg_read_expect(A_ERROR, 32'h08);
+    cfg_read_expect(A_TABLE_ADDR, spare + 3);
     drain_west();
     if (core_cycle > r + TRAIN_END_MIN - MARGIN)
       bench_error("training-window accesses took too long");
@@ -1563,6 +1651,30 @@ module sadr_eq_tb;
     send_burst(b);
     wait_quiet();
     cfg_read_expect(A_STATUS, status_after(1, b));
+
+    // table reads in every cycle around the end of training, with a write
+    // held there; reads reach the core every 4.5 cycles, so each burst
+    // stretches one sample cycle after its last sample by another half core
+    // cycle to move them onto the cycles in between
+    for (int shift = 0; shift < 9; shift++) begin
+      int reads;
+      send_burst_wait(b, r);
+      smp_stretch_fs = longint'(shift) * core_period_fs / 2;
+      table_write_word(spare + 3, random64());
+      cfg_write(A_TABLE_ADDR, spare + 3);
+      drain_west();
+      if (core_cycle > r + TRAIN_END_MIN - MARGIN - 20)
+        bench_error("held write took too long");
+      wait_cycle(r + TRAIN_END_MIN - MARGIN - 20);
+      reads = (TRAIN_END_MAX - TRAIN_END_MIN + 2 * MARGIN + 40) * 2 / 9;
+      for (int i = 0; i < reads; i++)
+        cfg_read(i % 2 == 0 ? A_TABLE_LO : A_TABLE_HI);
+      wait_quiet();
+      cfg_write(A_ERROR, 32'hFF);
+      table_read_word(spare + 3);
+      cfg_read_expect(A_ERROR, 32'h0);
+      drain_answers();
+    end
   endtask
 
   task automatic run_status_flood();
@@ -1780,11 +1892,84 @@ module sadr_eq_tb;
           cfg_read(A_ID);
           send_word(1'b0, random32());
         end
-        6: cfg_write(A_ERROR, random32());
+        6: begin
+          cfg_write(A_ERROR, random32());
+          cfg_write(8'(random_range(0, 1)), random32());
+        end
         7: if (allow_lock && random_range(0, 3) == 0)
              cfg_write(A_LOCK, 32'h1);
         default: cfg_read(8'(random_range(0, 7)));
       endcase
+  endtask
+
+  // every reset alone and both together, the later port rising up to three
+  // sample cycles after the other, half of the releases next to a sample
+  // edge; the packet that the reset cuts must set no flag
+  task automatic release_edges_check(int b);
+    west_t first [$];
+    load_code(code_of(b));
+    drain_answers();
+    for (int i = 0; i < 60; i++) begin
+      int kind;
+      real earlier_ns;
+      real later_ns;
+      random_state(1'b0);
+      drain_answers();
+      core_cycles(IRQ_LAG + 2);
+
+      // the cut packet
+      case (random_range(0, 4))
+        0: begin
+          send_burst(b, random_range(1, 40));
+          drain_west();
+        end
+        1: begin
+          send_word(1'b1, header(4'h2, 8'(random32()), 8'(random_range(2, 7))));
+          drain_west();
+        end
+        2: begin
+          int left;
+          send_burst(b, random_range(4, 20));
+          left = random_range(0, 3);
+          while (west_queue.size() > left)
+            @(posedge smp_clk);
+        end
+        3: begin
+          cfg_read(A_ID);
+          drain_answers();
+        end
+        default: ;
+      endcase
+
+      kind = i % 5;
+      earlier_ns = min_reset_ns() + real'(random_range(0, 19231)) / 1000.0;
+      if (i % 4 == 1)
+        later_ns = edge_length_ns(RESET_SMP_CYCLES + 3 + random_range(0, 2), longint'(random_range(0, 3)) * 250);
+      else if (i % 4 == 3)
+        later_ns = edge_length_ns(RESET_SMP_CYCLES + 3 + random_range(0, 2),
+                                  -longint'(RECOVERY_NS * 1.0e6) - longint'(random_range(1, 4)) * 250);
+      else if (kind >= 3)
+        later_ns = earlier_ns + real'(random_range(500, 3 * 38462)) / 1000.0;
+      else
+        later_ns = min_reset_ns() + real'(random_range(0, 38461)) / 1000.0;
+      first.delete();
+      first.push_back(read_word(A_ERROR));
+      first.push_back(read_word(A_STATUS));
+      case (kind)
+        0: reset_release(1'b1, 1'b0, later_ns, later_ns, 1'b1, first);
+        1: reset_release(1'b0, 1'b1, later_ns, later_ns, 1'b1, first);
+        2: reset_release(1'b1, 1'b1, later_ns, later_ns, 1'b1, first);
+        3: reset_release(1'b1, 1'b1, later_ns, earlier_ns, 1'b1, first);
+        default: reset_release(1'b1, 1'b1, earlier_ns, later_ns, 1'b1, first);
+      endcase
+      cfg_read(A_IRQ_ENABLE);
+      cfg_read(A_TABLE_ADDR);
+      cfg_read(A_LOCK);
+      drain_answers();
+    end
+    load_code(code_of(b));
+    send_burst(b);
+    wait_quiet();
   endtask
 
   task automatic run_reset_min();
@@ -1793,6 +1978,7 @@ module sadr_eq_tb;
     west_t first [$];
     power_up();
     b = random_range(0, CASES - 1);
+    release_edges_check(b);
 
     // a reset asserted in each core cycle of one word's crossing
     for (int mode = 0; mode < 3; mode++)
@@ -1807,13 +1993,12 @@ module sadr_eq_tb;
         first.delete();
         first.push_back(read_word(A_STATUS));
         if (mode == 2 && k % 2 == 0) begin
-          fork
-            reset_pulse(1'b1, 1'b0, min_reset_ns(), 1'b0, no_words);
-            begin
-              #(real'(random_range(1, 30)));
-              reset_pulse(1'b0, 1'b1, min_reset_ns(), 1'b1, first);
-            end
-          join
+          real gap;
+          gap = real'(random_range(1, 3 * int'(SMP_PERIOD_NS)));
+          if (k % 4 == 0)
+            reset_release(1'b1, 1'b1, min_reset_ns() + gap, min_reset_ns(), 1'b1, first);
+          else
+            reset_release(1'b1, 1'b1, min_reset_ns(), min_reset_ns() + gap, 1'b1, first);
         end else begin
           reset_pulse(mode != 1, mode != 0, min_reset_ns(), 1'b1, first);
         end
@@ -1825,21 +2010,27 @@ module sadr_eq_tb;
         core_cycles(IRQ_LAG + 2);
       end
 
-    // in scan_mode the reset ports bypass the synchronizers
-    scan_mode = 1'b1;
+    // resets in scan_mode, with the west stream idle
     for (int i = 0; i < 6; i++) begin
       random_state(1'b0);
       drain_answers();
-      first.delete();
-      first.push_back(read_word(A_STATUS));
-      first.push_back(read_word(A_ID));
-      reset_pulse(i % 3 != 1, i % 3 != 0, min_reset_ns() + real'(random_range(0, 40)), 1'b1, first);
+      core_cycles(IRQ_LAG + 2);
+      @(negedge smp_clk);
+      scan_mode = 1'b1;
+      core_cycles(random_range(1, 20));
+      reset_pulse(i % 3 != 1, i % 3 != 0, min_reset_ns() + real'(random_range(0, 40)), 1'b0, no_words);
+      repeat (RESET_SMP_CYCLES) @(posedge smp_clk);
+      @(negedge smp_clk);
+      scan_mode = 1'b0;
+      send_idle(RELEASE_EDGES + 1);
+      cfg_read(A_STATUS);
       cfg_read(A_ERROR);
+      cfg_read(A_IRQ_ENABLE);
       cfg_read(A_TABLE_ADDR);
+      cfg_read(A_LOCK);
       drain_answers();
       core_cycles(IRQ_LAG + 2);
     end
-    scan_mode = 1'b0;
 
     // from traffic in flight, alone and together
     for (int i = 0; i < 6; i++) begin
@@ -1895,18 +2086,24 @@ module sadr_eq_tb;
     wait_quiet();
 
     // a short bist_mode pulse without a test loses the running burst and
-    // keeps everything else
+    // keeps everything else, in each stage of the schedule
     cfg_write(A_IRQ_ENABLE, 32'h96);
     cfg_write(A_TABLE_ADDR, 9'h0F3);
-    send_burst_wait(b, r);
-    wait_cycle(r + random_range(20, 1500));
-    set_bist_mode(1'b1);
-    core_cycles(random_range(1, 12));
-    set_bist_mode(1'b0);
-    wait_cycle(r + LATENCY + 20);
-    cfg_read_expect(A_IRQ_ENABLE, 32'h96);
-    cfg_read_expect(A_TABLE_ADDR, 32'h0F3);
-    cfg_read_expect(A_ERROR, 32'h0);
+    for (int stage = 0; stage < 5; stage++) begin
+      int first_cycle [5];
+      int last_cycle [5];
+      first_cycle = '{8, 1232, 1400, 1472, 1556};
+      last_cycle = '{1224, 1399, 1471, 1543, 1599};
+      send_burst_wait(b, r);
+      wait_cycle(r + random_range(first_cycle[stage], last_cycle[stage]));
+      set_bist_mode(1'b1);
+      core_cycles(random_range(1, 12));
+      set_bist_mode(1'b0);
+      wait_cycle(r + LATENCY + 20);
+      cfg_read_expect(A_IRQ_ENABLE, 32'h96);
+      cfg_read_expect(A_TABLE_ADDR, 32'h0F3);
+      cfg_read_expect(A_ERROR, 32'h0);
+    end
     send_burst(b);
     wait_quiet();
     cfg_write(A_IRQ_ENABLE, 32'h0);
@@ -2055,7 +2252,7 @@ module sadr_eq_tb;
     if (test_name == "workload" && latencies.size() != CASES)
       fail($sformatf("%0d soft-decision packets measured, expected %0d", latencies.size(), CASES));
     $display("%0d packet words and %0d status answers checked, %0d west words dropped in reset, %0.3f us simulated",
-             packet_words_checked, answers_checked, dropped_words, $realtime / 1000.0);
+             packet_words_checked, answers_checked, dropped_words, fs_to_ns(now_fs()) / 1000.0);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors", errors);
     else
@@ -2079,7 +2276,7 @@ module sadr_eq_tb;
     half_smp_ns = fs_to_ns(smp_period_fs / 2);
     smp_offset_fs = longint'(random_range(1, int'(core_period_fs / 1000) - 1)) * 1000 + 250;
     #0.000001;
-    if ($realtime == 0.0) begin
+    if (now_fs() == 0) begin
       $display("BENCH FAIL: the bench needs a time precision of 1 fs");
       $finish;
     end
@@ -2109,7 +2306,7 @@ module sadr_eq_tb;
 
   initial begin
     #1;
-    while ($realtime < watchdog_ns)
+    while (fs_to_ns(now_fs()) < watchdog_ns)
       #10000;
     $display("BENCH FAIL: watchdog at %0.0f ns", $realtime);
     $finish;

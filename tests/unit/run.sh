@@ -13,7 +13,7 @@ failed=0
 for unit in $units; do
   case $unit in
     rsse)
-      sources="$root/rtl/sadr_rsse.sv $root/rtl/sadr_acs.sv"
+      sources="$root/rtl/sadr_rsse.sv $root/rtl/sadr_acs*.sv"
       memories="$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
       ;;
     training)
@@ -31,7 +31,7 @@ for unit in $units; do
   esac
   python3 "$root/tests/unit/make_vectors.py" "$unit" "$build/$unit.hex"
   iverilog -g2012 -DFUNCTIONAL -o "$build/tb_$unit.vvp" -s "tb_sadr_$unit" \
-    "$root/tests/unit/tb_sadr_$unit.sv" $sources "$root/rtl/sadr_clock_gate.sv" \
+    "$root/tests/unit/tb_sadr_$unit.sv" $sources "$root/rtl/sadr_clock_gate.sv" $(ls $root/rtl/sadr_adder.sv $root/rtl/sadr_product_tree.sv 2>/dev/null) \
     $memories "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
   words=$(wc -l < "$build/$unit.hex")
