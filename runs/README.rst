@@ -8,4 +8,5 @@ at the fast corner; overflow from global routing; DRC from the sign-off deck.
 run  commit      stage reached    WNS      TNS       hold    overflow  DRC    cell area (um2)    record
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
 01   6f1d9d7     placement        -1.637   -317.1    --      --        --     2,183,027 (60%)    01_first_placement
+02   0d3a405     placement        -0.008   -0.008    --      --        --     2,220,518 (58%)    02_loop_rebuilt
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -1,0 +1,80 @@
+# Sadr-EQ
+
+Sadr-EQ is the GMR-2 burst equalizer with single-antenna interference
+cancellation of a handheld satellite phone baseband. It takes bursts of 640
+samples from the decimator at 26 MHz, estimates the channel and a two-branch
+whitening filter from the midamble at eight timing hypotheses, runs two 8-state
+reduced-state sequence estimators outward from the midamble, and sends 232 soft
+decisions per burst exactly 1,600 core cycles after the burst's last sample
+enters the 117 MHz core domain. It is one flat block, `sadr_eq`, in IHP SG13G2
+with seven single-port SRAM macros of the current SRAM release.
+
+![placed layout](doc/images/layout.png)
+
+The placed layout of run 02 (`runs/02_loop_rebuilt.rst`): sample banks and
+coefficient table on the west edge, whitening buffers and survivor memories on
+the north and south edges to the east, logic in the middle band.
+
+## Status
+
+The design is **not signed off**. The table gives each target of the
+requirements against the latest measured figure and the run behind it; open
+items stand in `signoff/pending`.
+
+| target (requirements) | limit | measured | run |
+| --- | --- | --- | --- |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run | bench, commit 0d3a405 |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | bench workload, 0d3a405 |
+| sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
+| core clock, slow corner with OCV | 8.547 ns | WNS -0.008 ns at placement (ideal clocks) | run 02 |
+| placed WNS bar of the trial netlist | no worse than -0.43 ns | -0.008 ns | run 02 |
+| hold, fast corner | >= 0 | not run (no clock tree yet) | -- |
+| starting utilization | 52% | 52% (57.7% after placement) | run 02 |
+| outline | 2:1, long side east-west | 2,773.9 x 1,387.3 um core | run 02 |
+| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,243 synthesized (5,895 ABC buffers) at LANES = 6 | run 02, open |
+| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`) | CI |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench engineer's sign-off run on 0d3a405 |
+| static IR drop | 3% per rail | not run | -- |
+| DRC, LVS, routing, antennas | clean | not run | -- |
+
+## Documents
+
+- `doc/plan.rst`: the specification: signal processing to the bit, burst
+  schedule, units, clocks, modes, test, timing budget, floorplan.
+- `doc/interface.rst`: ports, packets, registers, resets, latency and memory
+  test, as seen from outside.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `runs/`: the run table and a record of each run that decided something.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff` (the project's
+sign-off: only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 runs the model and the
+release set-up with the standard library alone.
+
+## Test command
+
+    make ci
+
+`.ci/run` calls it. It runs the lock check, the model's case check, the DSP unit
+benches, the release check and its negative case, `signoff run --only
+lock,design,bench,mutants`, the latency check at `LANES` 6 and 12, the flow
+through placement, `signoff run --early` on the placed database, and the
+floorplan and scan check with its negative case. The last line counts the steps
+that passed and failed.
+
+## Build
+
+| target | result |
+| --- | --- |
+| `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
+| `make synth` | ORFS synthesis, cells per unit |
+| `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
+| `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
+| `make unit` | bit-exact benches of the DSP units against the model |
+| `make cases` | regenerates `tests/cases` from the model |
+
+Every stage saves its database under `build/` and is redone when the content of
+its inputs changes.
