@@ -26,33 +26,33 @@ second one.
        cycle either side of a change; ``A_CLK`` and ``A_BIST_CLK`` on one net; west
        stream dropped and ``out_valid`` low in BIST; core reset and table load
        after every run.
-     - bench run ``test=bist``; ``bist`` mode timing at sign-off
+     - bench run ``test=bist`` (entry and exit in mid-burst); ``bist`` mode timing at sign-off, not run yet
    * - 2
      - A sample reset during the soft-decision packet of an earlier burst cuts the
        packet if ``out_valid`` follows either reset.
      - medium
      - ``out_valid`` follows the core reset alone; a sample reset discards only the
        arriving burst.
-     - bench run ``test=smp_reset``
+     - bench run ``test=sample_reset`` (13 reset phases across a packet)
    * - 3
      - A table write held during training, then a lock write: the held write
        either changes a locked table or is lost unflagged.
      - medium
      - A lock write that arrives while a write is held takes effect after it.
-     - bench run ``test=table``
+     - bench run ``test=training`` (held write and lock in one training window, read-back and flags)
    * - 4
      - ``scan_en`` held by case analysis in every mode, so the shift-to-capture
        change is never timed and shift paths get no hold repair.
      - medium
      - ``scan_en`` is free in ``shift`` with its 50% input delay and free in the
        flow's constraints.
-     - ``shift`` mode timing at sign-off; the scan shift simulation
+     - ``shift`` mode timing at sign-off and the scan shift simulation, both after stitching, not run yet
    * - 5
      - Status reads every sample cycle while a 45-word packet holds the east
        stream: about 11 answers queue up.
      - low
      - Answers are captured when the read arrives and wait in a queue of 16.
-     - bench run ``test=status``
+     - bench run ``test=status_flood``
    * - 6
      - The packet needs 32 bits a cycle, but each 256 x 16 buffer gives 16 bits a
        cycle; in burst order word 11 needs more left-half bits than can have been
@@ -67,7 +67,7 @@ second one.
      - medium
      - The low half is staged and the high-half write makes one 64-bit write; a high
        half without a staged low half is dropped and flagged.
-     - bench run ``test=table``
+     - bench runs ``test=table`` (full load, read-back, halves out of order) and ``test=registers``
    * - 8
      - The core clock pin at the middle of the south edge lands on
        ``u_white_right``, since only a short stretch of the south edge is free of
@@ -88,7 +88,7 @@ second one.
      - high
      - The write pointer passes through two more core stages than the sample
        reset, so the core blocks reads and clears its parser first.
-     - bench run ``test=smp_reset``
+     - bench run ``test=stale_fifo`` (reset phase and pointer position swept)
    * - 11
      - A configuration read of the table during training has no defined answer:
        the single-port table is busy, and a delayed answer could block the status
@@ -96,4 +96,4 @@ second one.
      - medium
      - A table read during training is answered at once with data 0 and sets
        ``BUSY``.
-     - bench run ``test=table``
+     - bench run ``test=training``
