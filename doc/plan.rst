@@ -364,7 +364,14 @@ and the table, east pins in the middle of the east edge, and south pins (clock,
 reset, scan and BIST) in the gap between the halos of ``u_coef_table`` and
 ``u_white_right``. The north edge has no pins.
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
-east-west, which also cross the SRAM supply pins on Metal4, and TopMetal1 straps
-north-south, which are the block's supply pins. TopMetal2 is left to the chip.
-The static IR drop is at most 3% per rail.
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails joined directly
+to TopMetal1 straps north-south (4 um wide at a 75.6 um pitch), which are the
+block's supply pins, and Metal5 straps east-west (2 um at a 20 um pitch) over
+each SRAM, which cross its supply pins on Metal4 and join the TopMetal1 straps.
+Metal5 straps over the standard cells would run parallel to the Metal1 rails and
+join nothing there, so the grid has none. TopMetal2 is left to the chip. The
+static IR drop is at most 3% per rail.
+
+The synthesized design is larger than the unit table: 113,243 cells at
+``LANES`` = 6 (run 02 in the run record), 2,221,000 um2 of cells after
+placement, and a core of 2,773.9 x 1,387.3 um at 52% starting utilization.
