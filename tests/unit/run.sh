@@ -7,21 +7,22 @@ build=${BUILD_DIR:-$root/build/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 units=${*:-rsse training whitening}
+arithmetic="$root/rtl/sadr_multiplier.sv $root/rtl/sadr_product_tree.sv $root/rtl/sadr_adder.sv"
 mkdir -p "$build"
 
 failed=0
 for unit in $units; do
   case $unit in
     rsse)
-      sources="$root/rtl/sadr_rsse.sv $root/rtl/sadr_acs*.sv"
+      sources="$root/rtl/sadr_rsse.sv $root/rtl/sadr_acs.sv $root/rtl/sadr_acs_difference.sv $root/rtl/sadr_acs_terms.sv"
       memories="$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
       ;;
     training)
-      sources="$root/rtl/sadr_training.sv $root/rtl/sadr_training_lane.sv $root/rtl/sadr_training_reduce.sv $root/rtl/sadr_multiplier.sv"
+      sources="$root/rtl/sadr_training.sv $root/rtl/sadr_training_lane.sv $root/rtl/sadr_training_reduce.sv $arithmetic"
       memories="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
       ;;
     whitening)
-      sources="$root/rtl/sadr_whitening.sv $root/rtl/sadr_multiplier.sv"
+      sources="$root/rtl/sadr_whitening.sv $arithmetic"
       memories=""
       ;;
     *)
@@ -31,7 +32,7 @@ for unit in $units; do
   esac
   python3 "$root/tests/unit/make_vectors.py" "$unit" "$build/$unit.hex"
   iverilog -g2012 -DFUNCTIONAL -o "$build/tb_$unit.vvp" -s "tb_sadr_$unit" \
-    "$root/tests/unit/tb_sadr_$unit.sv" $sources "$root/rtl/sadr_clock_gate.sv" $(ls $root/rtl/sadr_adder.sv $root/rtl/sadr_product_tree.sv 2>/dev/null) \
+    "$root/tests/unit/tb_sadr_$unit.sv" $sources "$root/rtl/sadr_clock_gate.sv" \
     $memories "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
   words=$(wc -l < "$build/$unit.hex")
