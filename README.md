@@ -17,7 +17,7 @@ the north and south edges to the east, logic in the middle band.
 
 ## Status
 
-The design is **not signed off**. The table gives each target of the
+The design is **not signed off**: no routed database, GDS or whole `signoff run` exists yet, and the synthesized cell count is over the sign-off size bar. The table gives each target of the
 requirements against the latest measured figure and the run behind it; open
 items stand in `signoff/pending`.
 
@@ -28,7 +28,7 @@ items stand in `signoff/pending`.
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
 | core clock, slow corner with OCV | 8.547 ns | WNS -0.008 ns at placement (ideal clocks) | run 02 |
 | placed WNS bar of the trial netlist | no worse than -0.43 ns | -0.008 ns | run 02 |
-| hold, fast corner | >= 0 | not run (no clock tree yet) | -- |
+| hold, fast corner | >= 0 | +0.072 ns after the clock tree, before routing | run 03 |
 | starting utilization | 52% | 52% (57.7% after placement) | run 02 |
 | outline | 2:1, long side east-west | 2,773.9 x 1,387.3 um core | run 02 |
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,243 synthesized (5,895 ABC buffers) at LANES = 6 | run 02, open |
@@ -72,8 +72,10 @@ that passed and failed.
 | `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
+| `make stitch cts route finish eco views` | back-end stages (`flow/backend.mk`); detailed routing and later stages have not yet completed on the design |
 | `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
 | `make unit` | bit-exact benches of the DSP units against the model |
+| `make reset-sim scan-sim` | four-state reset simulation and scan shift simulation, with their negative runs |
 | `make cases` | regenerates `tests/cases` from the model |
 
 Every stage saves its database under `build/` and is redone when the content of
