@@ -164,3 +164,9 @@ clean-flow:
 -include tests/unit/unit.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: check-release check-floorplan finish views
+	$(MAKE) signoff-run
+	$(MAKE) reset-sim reset-sim-negative
+	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(RESULTS)/8_final.odb

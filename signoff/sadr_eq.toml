@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/final/sadr_eq.odb"
-gds = "build/flow/final/sadr_eq.gds"
+odb = "build/flow/results/8_final.odb"
+gds = "build/flow/results/8_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
