@@ -69,6 +69,7 @@ that passed and failed.
 
 | target | result |
 | --- | --- |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own checks (not yet run through) |
 | `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
