@@ -123,6 +123,20 @@ proc order_band {elements band_height upward} {
   return $ordered
 }
 
+# a flop whose reset pin is driven by logic, not by a tie cell
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc flop_count {elements} {
   set count 0
   foreach element $elements {
@@ -167,8 +181,21 @@ proc route_chain {elements} {
       lappend east $element
     }
   }
+  set ordered [concat [order_band $west $band_height 1] [order_band $east $band_height 0]]
+  # The chain ends on a flop with a reset, the one nearest the end, so that scan_out is known once reset has
+  # been applied in functional mode.
+  for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
+    set stages [lindex $ordered $position 2]
+    if {[llength $stages] == 1 && [has_reset [lindex $stages 0]]} {
+      break
+    }
+  }
+  if {$position < 0} {
+    error "stitch: a chain has no flop with a reset to end on"
+  }
+  set ordered [concat [lreplace $ordered $position $position] [list [lindex $ordered $position]]]
   set flops {}
-  foreach element [concat [order_band $west $band_height 1] [order_band $east $band_height 0]] {
+  foreach element $ordered {
     lappend flops {*}[lindex $element 2]
   }
   return $flops
@@ -194,6 +221,9 @@ foreach chain $chains {
   }
   if {[lindex $members end] in $first_stages} {
     error "stitch: chain $index ends on the synchronizer stage [[lindex $members end] getName]"
+  }
+  if {![has_reset [lindex $members end]]} {
+    error "stitch: chain $index ends on [[lindex $members end] getName], which has no reset"
   }
 
   set source [$scan_in getNet]

@@ -2,10 +2,13 @@ include = "signoff/sadr_eq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/8_final.odb"
-gds = "build/flow/results/8_final.gds"
+odb = "build/flow/results/$stage.odb"
+gds = "build/flow/results/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -27,3 +30,35 @@ sdc = ["flow/sadr_eq_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["flow/sadr_eq_bist.sdc"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis; the RTL ties scan_out low"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.wr_gray", "u_input.wr_bin[3]", "u_input.rd_gray", "u_input.rd_bin[3]", "u_input.overflow_toggle"]
+reason = "Gray-coded FIFO pointers and the overflow toggle, each bit on its own synchronizer; synthesis merges the top bit of each binary count with its Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input.fifo"]
+reason = "FIFO words are read only behind the synchronized write pointer, which is written after the word"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "smp_rst_n", "u_smp_rst_sync.u_sync.q"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer in each clock domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "smp_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives every reset directly; the tester holds both resets inactive through shift and capture"
