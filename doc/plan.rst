@@ -335,10 +335,19 @@ whitening buffers      256 x 16     236.80 x 118.78  2
 survivor memories      64 x 64      784.48 x 64.36   2
 =====================  ===========  =============  ==========
 
-The macros cover 0.608 mm2. At 52% starting utilization (cells and macros of the
-synthesized netlist over the core) and about 0.54 mm2 of cells the core is near
-2.2 mm2, or 2,100 x 1,050 um at 2:1 with the long side east-west. The outline is
-fixed at RTL freeze from the synthesized area; the run record gives the figures.
+The macros cover 0.608 mm2. The outline follows from the synthesized area at 52%
+starting utilization (cells and macros of the netlist over the core), at 2:1
+with the long side east-west. It is fixed at RTL freeze:
+
+========================================  ==========================
+synthesized cells (with scan flops)        1.392 mm2
+macros                                     0.608 mm2
+core at 52%                                2,773.92 x 1,387.26 um
+die (10.08 um and 11.34 um margins)        2,794.08 x 1,409.94 um
+========================================  ==========================
+
+The figures are those of the floorplan stage at ``LANES`` = 6 (run 04 in the run
+record), on the RTL frozen for the first full pass.
 
 ===================  ===================================================  ===========
 block                place                                                orientation

@@ -3,14 +3,15 @@ RESULTS ?= $(BUILD)/flow/results
 PYTHON ?= python3
 CHECKS_BUILD ?= $(BUILD)/checks
 SCAN_NETLIST ?= $(RESULTS)/5_stitch.odb
+RESET_NETLIST ?= $(RESULTS)/1_synth.v
 
 .PHONY: reset-sim reset-sim-negative scan-sim scan-sim-negative
 
 # reset
 
-reset-sim: $(RESULTS)/1_synth.odb
+reset-sim: $(RESET_NETLIST)
 	$(PYTHON) scripts/reset_sim/reset_sim.py --out $(CHECKS_BUILD)/reset_sim
-	$(PYTHON) scripts/reset_sim/reset_sim.py --out $(CHECKS_BUILD)/reset_sim --netlist $(RESULTS)/1_synth.v
+	$(PYTHON) scripts/reset_sim/reset_sim.py --out $(CHECKS_BUILD)/reset_sim --netlist $(RESET_NETLIST)
 
 reset-sim-negative:
 	@echo "reset-sim-negative: bist_done without its reset value must fail"
