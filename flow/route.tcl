@@ -1,10 +1,64 @@
 source $::env(FLOW_DIR)/backend.tcl
 
+# The SRAM abstracts carry no antenna values, so the router's check sees neither the gate area of an SRAM input
+# nor the wire that reaches a gate from an SRAM output. Each such input and each gate that an SRAM drives gets a
+# diode beside it before global routing; nets from tie cells are left alone, since the tie's diffusion serves.
+proc protect_macro_pins {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set targets {}
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend targets $other
+          }
+        }
+      } else {
+        continue
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set inst [odb::dbInst_create $block $diode "macro_diode_$count"]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "protect_macro_pins: $count diodes"
+  global_connect
+  detailed_placement
+}
+
 # Routing runs in two sessions: global routing with its repairs, which is judged before the long detailed run,
 # and detailed routing from the guides saved with the database.
 if {$::env(ROUTE_STEP) eq "global"} {
   open_corners 6_cts.odb
   read_constraints
+
+  protect_macro_pins
 
   # Metal2 and Metal3 carry the pin access and most short nets, so the router sees less of them and spreads the
   # long nets onto Metal4 and Metal5.
