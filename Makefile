@@ -164,9 +164,14 @@ clean-flow:
 -include tests/unit/unit.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/layout.mk
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 signoff: check-release check-floorplan finish views
-	$(MAKE) signoff-run
-	$(MAKE) reset-sim reset-sim-negative
-	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(RESULTS)/8_final.odb
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/8_final.odb || status=1; \
+	$(MAKE) reset-sim reset-sim-negative RESET_NETLIST=$(RESULTS)/8_final.v || status=1; \
+	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(RESULTS)/8_final.odb || status=1; \
+	$(MAKE) measure-layout measure-layout-negative || status=1; \
+	exit $$status
