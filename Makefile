@@ -149,6 +149,7 @@ ci:
 
 cases:
 	$(PYTHON) model/gen_cases.py tests/cases
+	$(PYTHON) tests/cases/gen_quiet.py
 
 check-cases:
 	$(PYTHON) model/gen_cases.py $(BUILD)/cases > /dev/null

@@ -30,7 +30,7 @@ step lock signoff lock
 step cases make check-cases
 step unit make unit
 step release make check-release
-step signoff-function signoff run signoff/sadr_eq.toml --only lock,design,bench,mutants --out build/signoff/ci -j "$JOBS"
+step signoff-function signoff run signoff/sadr_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$JOBS"
 step lanes make bench-lanes
 step flow make ci-flow NUM_CORES=4
 step early make early

@@ -62,3 +62,15 @@ scheme = "other"
 from = ["core_rst_n", "smp_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so that the tester drives every reset directly; the tester holds both resets inactive through shift and capture"
+
+# coverage
+
+[[coverage.exclude]]
+module = "sadr_sram_*"
+text = ["compare && read_data != "]
+reason = "the fail bit is set only when a macro returns a word other than the one the march wrote before it; the macro models hold their data, and bist_hold keeps every functional access off the macros for the whole march, so no input sequence makes a read differ"
+
+[[coverage.exclude]]
+module = "sadr_training_lane"
+text = ["fetch_tau[2:0] == first_tau"]
+reason = "with LANES = 6 a round deals six jobs and a hypothesis has twelve, so every round lies within one hypothesis and a lane's fetch_tau always equals the round's present_tau; the other arm serves LANES settings such as 8, where a round spans two hypotheses"

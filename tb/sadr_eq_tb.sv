@@ -4,6 +4,8 @@ module sadr_eq_tb;
 
   localparam real SMP_PERIOD_NS = 38.462;
   localparam int CASES = 18;
+  localparam int QUIET_CASES = 3;
+  localparam int ALL_CASES = CASES + QUIET_CASES;
   localparam int BURST_LEN = 640;
   localparam int PACKET_LEN = 45;
   localparam int LATENCY = 1600;
@@ -187,8 +189,8 @@ module sadr_eq_tb;
 
   // case files
   logic [63:0] table_file [512];
-  logic [31:0] burst_file [CASES * (BURST_LEN + 1)];
-  logic [31:0] expect_file [CASES * PACKET_LEN];
+  logic [31:0] burst_file [ALL_CASES * (BURST_LEN + 1)];
+  logic [31:0] expect_file [ALL_CASES * PACKET_LEN];
 
   function automatic int open_case(string path);
     int fd;
@@ -207,10 +209,31 @@ module sadr_eq_tb;
     end
   endfunction
 
+  // one word a line, lines starting with # skipped
+  task automatic read_words(string path, int expected, output logic [31:0] words [$]);
+    int fd;
+    string line;
+    logic [31:0] value;
+    fd = open_case(path);
+    words.delete();
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+        continue;
+      if ($sscanf(line, "%h", value) != 1) begin
+        $display("BENCH FAIL: %s: unreadable line %s", path, line);
+        $finish;
+      end
+      words.push_back(value);
+    end
+    $fclose(fd);
+    check_count(path, words.size(), expected);
+  endtask
+
   task automatic load_cases();
     int fd;
     int count;
     logic [63:0] value;
+    logic [31:0] words [$];
     fd = open_case("tests/cases/table.hex");
     count = 0;
     while (count <= 512 && $fscanf(fd, "%h", value) == 1) begin
@@ -238,7 +261,13 @@ module sadr_eq_tb;
     end
     $fclose(fd);
     check_count("tests/cases/expected.hex", count, CASES * PACKET_LEN);
-    for (int b = 0; b < CASES; b++) begin
+    read_words("tests/cases/quiet_bursts.hex", QUIET_CASES * (BURST_LEN + 1), words);
+    foreach (words[i])
+      burst_file[CASES * (BURST_LEN + 1) + i] = words[i];
+    read_words("tests/cases/quiet_expected.hex", QUIET_CASES * PACKET_LEN, words);
+    foreach (words[i])
+      expect_file[CASES * PACKET_LEN + i] = words[i];
+    for (int b = 0; b < ALL_CASES; b++) begin
       logic [31:0] request;
       logic [31:0] answer;
       request = burst_file[b * (BURST_LEN + 1)];
@@ -1564,6 +1593,11 @@ module sadr_eq_tb;
     send_burst(first);
     send_burst(second);
     wait_quiet();
+
+    // near-silent bursts, for which the weight and whitening shifts are zero
+    for (int b = CASES; b < ALL_CASES; b++)
+      send_burst(b);
+    wait_quiet();
   endtask
 
   task automatic run_training();
@@ -2170,6 +2204,29 @@ module sadr_eq_tb;
     core_cycles(20);
     reset(1'b1, 1'b0);
     expect_clear_registers();
+
+    // bist_mode falls in mid-march, then while the last reads drain, so
+    // neither test ends and bist_done stays low. The drain takes the last
+    // seven cycles or so before bist_done, and march - 6 is near its middle.
+    for (int abort = 0; abort < 2; abort++) begin
+      set_bist_mode(1'b1);
+      core_cycles(20);
+      pulse_bist_start(2);
+      started = core_cycle;
+      wait_cycle(started + (abort == 0 ? random_range(100, int'(march) - 100) : march - 6));
+      set_bist_mode(1'b0);
+      core_cycles(20);
+      reset(1'b1, 1'b0);
+      for (int i = 0; i < 512; i++) begin
+        table_known[i] = 1'b0;
+        table_march[i] = 1'b0;
+      end
+      expect_clear_registers();
+    end
+    load_code(code_of(b));
+    send_burst(b);
+    wait_quiet();
+    cfg_read_expect(A_STATUS, status_after(1, b));
   endtask
 
   // words beyond the crossing FIFO and answers beyond the status queue are
