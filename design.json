@@ -50,7 +50,8 @@
       "+test=stale_fifo",
       "+test=reset_min +seed=6",
       "+test=bist +seed=7",
-      "+test=overrun +seed=8"
+      "+test=overrun +seed=8",
+      "+test=scan_reset +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

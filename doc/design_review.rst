@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it,
-looking for faults they could show with a concrete case: ordinary operation,
-limits, errors and mode changes, and budgets. Each row gives the failing case,
-its severity, the fix now in the specification and the test or run that covers
-it. Rows 1 to 9 come from the first review of the plan and rows 10 and 11 from a
-second one.
+The plan was read against the requirements for faults that a concrete case can
+show: ordinary operation, limits, errors and mode changes, and budgets. Each row
+gives the failing case, its severity, the fix now in the specification and the
+test or run that covers it. Rows 1 to 9 come from the first reading of the plan
+and rows 10 and 11 from a second one.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +45,8 @@ second one.
      - medium
      - ``scan_en`` is free in ``shift`` with its 50% input delay and free in the
        flow's constraints.
-     - ``shift`` mode timing at sign-off and the scan shift simulation, both after stitching, not run yet
+     - ``shift`` mode timing at both corners in the whole sign-off run of run 04, and the scan shift
+       simulation through all eight chains (``make scan-sim``) on the stitched and final databases
    * - 5
      - Status reads every sample cycle while a 45-word packet holds the east
        stream: about 11 answers queue up.

@@ -239,8 +239,15 @@ either reset released         west words at the first two ``smp_clk`` edges afte
 
 The count holds when the release meets the synchronizers' recovery time before
 the first edge; a release inside that window can be seen one edge later.
-A packet discarded by a reset sets no flag. The west stream's behaviour in
-``scan_mode`` is not specified.
+A packet discarded by a reset sets no flag.
+
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional
+mode, except that each reset port clears and releases its own domain directly. A release of
+``smp_rst_n`` alone, with ``core_rst_n`` high for at least 4 ``smp_clk`` cycles
+before it, then drops no west word: the word at the first ``smp_clk`` edge
+after the port rises is taken, and must be a header. The release of
+``core_rst_n`` still reaches the sample domain through its synchronizer, so
+the first two words after it are dropped as in functional mode.
 
 Either reset clears both pointers of the crossing FIFO. The core side sees the
 sample-domain reset two core cycles before the cleared write pointer, so no

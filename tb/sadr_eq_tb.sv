@@ -363,14 +363,16 @@ module sadr_eq_tb;
       due_queue.push_back(pending);
       have_pending = 1'b0;
     end
-    if (!smp_rst_n || !core_rst_n)
+    // in scan_mode the sample reset port acts directly and only the core
+    // release still passes the synchronizer into this domain
+    if (!core_rst_n || (!smp_rst_n && !scan_mode))
       release_edges = 0;
     else if (release_edges <= RELEASE_EDGES)
       release_edges++;
-    if (in_valid && scan_mode)
-      bench_error("west word sent in scan_mode");
+    if (in_valid && scan_en)
+      bench_error("west word sent during scan shift");
     if (in_valid) begin
-      if (release_edges <= RELEASE_EDGES) begin
+      if (release_edges <= RELEASE_EDGES || !smp_rst_n) begin
         dropped_words++;
         if (trace)
           $display("%0.3f ns: %s %h dropped at release edge %0d", $realtime, in_sop ? "header" : "word", in_data,
@@ -1090,12 +1092,16 @@ module sadr_eq_tb;
     west_queue.push_back(read_word(address));
   endtask
 
-  task automatic cfg_read_expect(logic [7:0] address, logic [31:0] value, logic [31:0] mask = '1);
+  function automatic west_t read_expect_word(logic [7:0] address, logic [31:0] value, logic [31:0] mask = '1);
     if (explicit_mask.exists(int'(next_read_tag)))
       bench_error("read tag reused before its answer was predicted");
     explicit_value[int'(next_read_tag)] = value;
     explicit_mask[int'(next_read_tag)] = mask;
-    cfg_read(address);
+    return read_word(address);
+  endfunction
+
+  task automatic cfg_read_expect(logic [7:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    west_queue.push_back(read_expect_word(address, value, mask));
   endtask
 
   // a flag set by a header is read with a later header
@@ -2274,6 +2280,101 @@ module sadr_eq_tb;
     wait_quiet();
   endtask
 
+  // the sample reset is released alone, at least 1 ns after an edge and 2 ns
+  // before the next, and the write header must be taken at that next edge.
+  // Each round draws its release phase from its own quarter of that span.
+  task automatic run_scan_reset();
+    west_t first [$];
+    longint start;
+    power_up();
+    cfg_read_expect(A_ID, ID_VALUE);
+    drain_answers();
+
+    for (int round = 0; round < 4; round++) begin
+      logic [7:0] address;
+      logic [31:0] value;
+      logic [31:0] expected;
+      real core_ns;
+      real smp_ns;
+      longint core_fs;
+      longint span_fs;
+      longint offset_fs;
+      int edges;
+
+      // nonzero, so a dropped write reads back as the reset value
+      address = round % 2 == 0 ? A_TABLE_ADDR : A_IRQ_ENABLE;
+      value = random32();
+      if (address == A_TABLE_ADDR) begin
+        value[8:0] = 9'(random_range(1, 511));
+        expected = {23'h0, value[8:0]};
+      end else begin
+        value[7:0] = 8'(random_range(1, 255));
+        expected = {24'h0, value[7:0]};
+      end
+      first.delete();
+      first.push_back(word_of(1'b1, header(4'h2, 8'(random32()), address)));
+      first.push_back(word_of(1'b0, value));
+      first.push_back(read_expect_word(address, expected));
+      first.push_back(read_expect_word(A_ERROR, 32'h0));
+
+      // release times
+      @(negedge smp_clk);
+      start = async_time(now_fs() + 1000);
+      core_ns = min_reset_ns() + real'(random_range(0, 38461)) / 1000.0;
+      core_fs = clear_of_recovery(async_time(start + longint'(core_ns * 1.0e6)));
+      edges = int'((core_fs - smp_edge_fs) / smp_period_fs) + 1 + RESET_SMP_CYCLES + random_range(0, 2);
+      span_fs = smp_period_fs - 3_000_000;
+      offset_fs = longint'(random_range(0, int'(span_fs / 1000) - 1)) * 1000;
+      offset_fs = 1_000_000 + (longint'(round) * span_fs + offset_fs) / 4;
+      smp_ns = edge_length_ns(edges, offset_fs);
+      if (trace)
+        $display("%0.3f ns: scan round %0d, sample release %0.3f ns after an edge", $realtime, round,
+                 fs_to_ns(offset_fs));
+
+      fork
+        reset_release(1'b1, 1'b1, core_ns, smp_ns, 1'b0, first);
+        begin
+          wait_until_fs(async_time(start + longint'(random_range(1, 3 * int'(SMP_PERIOD_NS))) * 1_000_000));
+          scan_mode = 1'b1;
+        end
+        begin
+          @(negedge core_clk);
+          while (answers.size() == 0) begin
+            if (out_valid !== 1'b0)
+              fail($sformatf("out_valid high before the read of scan round %0d was taken", round));
+            @(negedge core_clk);
+          end
+        end
+      join
+      drain_answers();
+      core_cycles(IRQ_LAG + 2);
+    end
+
+    // back to functional mode, where the first two words are dropped again
+    first.delete();
+    first.push_back(read_expect_word(A_ID, ID_VALUE));
+    first.push_back(read_expect_word(A_ERROR, 32'h0));
+    start = async_time(now_fs() + 1000);
+    fork
+      reset_pulse(1'b1, 1'b1, min_reset_ns() + real'(random_range(0, 38461)) / 1000.0, 1'b1, first);
+      begin
+        wait_until_fs(async_time(start + longint'(random_range(1, 3 * int'(SMP_PERIOD_NS))) * 1_000_000));
+        scan_mode = 1'b0;
+      end
+    join
+    expect_clear_registers();
+    cfg_write(A_TABLE_ADDR, 9'h0C5);
+    cfg_read_expect(A_TABLE_ADDR, 32'h0C5);
+    drain_answers();
+
+    // a sample reset alone releases through its synchronizer again
+    first.delete();
+    first.push_back(read_expect_word(A_TABLE_ADDR, 32'h0C5));
+    first.push_back(read_expect_word(A_ERROR, 32'h0));
+    reset_pulse(1'b0, 1'b1, min_reset_ns() + real'(random_range(0, 38461)) / 1000.0, 1'b1, first);
+    drain_answers();
+  endtask
+
   // figures and verdict
   bit figures_printed = 1'b0;
 
@@ -2353,6 +2454,7 @@ module sadr_eq_tb;
       "reset_min": run_reset_min();
       "bist": run_bist();
       "overrun": run_overrun();
+      "scan_reset": run_scan_reset();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
