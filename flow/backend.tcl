@@ -123,7 +123,7 @@ proc write_final {name} {
   write_verilog $::env(RESULTS_DIR)/$name.v
 
   set die [[ord::get_db_block] getDieArea]
-  save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}] $::env(REPORTS_DIR)/$name.png
+  save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}] $::env(REPORTS_DIR)/$name.png
 }
 
 # timing on extracted wires, with the capacitance spread that sign-off gives each corner

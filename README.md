@@ -60,20 +60,24 @@ release set-up with the standard library alone.
 
 `.ci/run` calls it. It runs the lock check, the model's case check, the DSP unit
 benches, the release check and its negative case, `signoff run --only
-lock,design,bench,mutants`, the latency check at `LANES` 6 and 12, the flow
-through placement, `signoff run --early` on the placed database, and the
-floorplan and scan check with its negative case. The last line counts the steps
-that passed and failed.
+lock,design,bench,coverage,mutants`, the latency check at `LANES` 6 and 12, the
+flow through placement, `signoff run --early` on the placed database, the
+four-state reset simulation with its negative case, and the floorplan and scan
+check with its negative case. The last line counts the steps that passed and
+failed.
 
 ## Build
 
 | target | result |
 | --- | --- |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own checks (not yet run through) |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own checks (shape list against the final database, reset and scan simulations on the final netlist, layout measurements), each with its negative case |
 | `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
-| `make stitch cts route finish eco views` | back-end stages (`flow/backend.mk`); detailed routing and later stages have not yet completed on the design |
+| `make stitch cts route finish` | back-end stages (`flow/backend.mk`), a database each, to `build/flow/results/8_final.gds` |
+| `make eco` | timing repair on the routed database with the sign-off run's parasitics, as a script (`flow/eco.tcl`); not yet run |
+| `make views` | abstract, netlist, parasitics, pin order and a timing model per corner, each corner in a session of its own |
+| `make measure-layout` | utilization, clock insertion delay and skew at port registers on the final layout |
 | `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
 | `make unit` | bit-exact benches of the DSP units against the model |
 | `make reset-sim scan-sim` | four-state reset simulation and scan shift simulation, with their negative runs |
