@@ -49,12 +49,6 @@ set_input_delay {*}$sample -max [expr {0.5 * $sample_period}] [get_ports {scan_i
 set_input_delay {*}$sample -min 0.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$sample -max [expr {0.5 * $sample_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$sample -min 0.0 -add_delay [get_ports scan_en]
-# scan_en has a budget on each clock; at the other clock's registers it counts as a crossing, and since it
-# changes only between shifts, one shift period bounds it there
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks smp_clk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks smp_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks smp_clk]
-set_false_path -hold -from [get_clocks smp_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_output_delay {*}$sample -max [expr {0.5 * $sample_period}] [get_ports {scan_out[7]}]
@@ -90,6 +84,3 @@ set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 # the Gray read pointer changes one bit at a time into its synchronizer in the sample domain
 set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_input/u_read_pointer_sync/*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_input/u_read_pointer_sync/*/D]
-# the core reset enters the sample domain through its own two-stage synchronizer
-set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_input/u_core_reset_sync/*/D]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_input/u_core_reset_sync/*/D]

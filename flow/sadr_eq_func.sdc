@@ -52,13 +52,15 @@ set_input_delay {*}$sample -max [expr {0.5 * $sample_period}] [get_ports {scan_i
 set_input_delay {*}$sample -min 0.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$sample -max [expr {0.5 * $sample_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$sample -min 0.0 -add_delay [get_ports scan_en]
-# scan_en has a budget on each clock; at the other clock's registers it counts as a crossing, and since it
-# changes only between shifts, one shift period bounds it there
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks smp_clk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks smp_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks smp_clk]
-set_false_path -hold -from [get_clocks smp_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Sign-off holds scan_en at 0 in this mode, so these bounds serve only the flow, which leaves it free.
 if {!$signoff} {
+  # scan_en has a budget on each clock; at the other clock's registers it counts as a crossing, and since it
+  # changes only between shifts, one shift period bounds it there
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks smp_clk]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks smp_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks smp_clk]
+  set_false_path -hold -from [get_clocks smp_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
   # the flow leaves scan_en free so that it repairs shift paths; scan_en changes only at the 25 MHz test clock,
   # so its core paths get four core cycles, about one shift period
   set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks core_clk]
@@ -99,6 +101,3 @@ set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 # the Gray read pointer changes one bit at a time into its synchronizer in the sample domain
 set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_input/u_read_pointer_sync/*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_input/u_read_pointer_sync/*/D]
-# the core reset enters the sample domain through its own two-stage synchronizer
-set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_input/u_core_reset_sync/*/D]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_input/u_core_reset_sync/*/D]

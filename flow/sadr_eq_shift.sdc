@@ -88,6 +88,3 @@ set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 # the Gray read pointer changes one bit at a time into its synchronizer in the sample domain
 set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_input/u_read_pointer_sync/*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_input/u_read_pointer_sync/*/D]
-# the core reset enters the sample domain through its own two-stage synchronizer
-set_max_delay 8.547 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_input/u_core_reset_sync/*/D]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_input/u_core_reset_sync/*/D]

@@ -4,7 +4,9 @@ Run 04: first full pass to GDS and the whole sign-off run
 Every stage from a clean build folder on the frozen RTL at ``LANES`` = 6:
 release set-up, synthesis, floorplan, scan replacement, grid and placement
 (commit 0d3a405's stages, unchanged), then scan stitching, clock tree, global
-and detailed routing, fill and GDS, at ``NUM_CORES=8``. Synthesis through
+and detailed routing, fill and GDS, at ``NUM_CORES=8``. The layout comes from the stages of commit
+f2bb163, and the whole sign-off run read the bench, the constraints and the
+configuration of commit 314bde1. Synthesis through
 placement repeated run 02 exactly (WNS -0.008 ns, 2,220,518 um2 placed).
 
 Outline at RTL freeze
@@ -87,3 +89,55 @@ all at 8 threads; pin access alone took 9.5 minutes)::
 
 About 5.5 m of wire, most of it on Metal3 (2.19 m), with Metal2 and Metal5 at
 1.3 m each and Metal4 at 0.71 m. Nothing is routed on Metal1 or above Metal5.
+
+Finish
+------
+
+Plain fill cells (154,870) after routing, then extraction with the kit's
+OpenRCX rules and the capacitance spread of each corner::
+
+    8_final: slow setup WNS -0.045 ns TNS -0.062 ns, hold WNS 0.005 ns TNS 0.000 ns
+    8_final: fast setup WNS 3.237 ns TNS 0.000 ns, hold WNS -0.017 ns TNS -0.032 ns
+
+Setup at global route had read 0.12 ns worse than this, less than the 0.6 ns
+that the closing notes lead one to expect, since repair there had already
+brought it near zero.
+
+Whole sign-off run
+------------------
+
+``make signoff-run`` on ``8_final.odb`` and ``8_final.gds``, every group and
+mode, ``-j 8``. Passed: lock, design, bench (12 runs), coverage (100% of lines
+and branches), gatesim on both netlists, rtl, equiv, structure, crossings,
+placement, macros, grid, routing, antenna, power, parasitics, corners, sdc,
+constrained. Missed::
+
+    OPEN  size         1.1319e+05 cells (at most 96000), buffers and ties aside
+    FAIL  electrical   6 of 28 items passed
+          slew/func/slow_1p08V_125C: 6 pins over; worst u_coef_table/u_macro/A_BIST_EN 1.438 ns (at most 1)
+          capacitance/func/slow_1p08V_125C: 28 pins over; worst u_input/_3945_/Y 387.1 fF (at most 300)
+          fanout/func/slow_1p08V_125C: 7 pins over; worst clkbuf_0_u_training/g_lane[0].u_lane/current_clk/X 16 (at most 8)
+    FAIL  slack        49 of 60 items passed
+          setup/func/slow_1p08V_125C: -0.044857 ns, u_training/u_reduce/step[1] to u_training/u_reduce/magnitude[39]; 2 of 19062 endpoints
+          hold/func/fast_1p32V_m40C: -0.033677 ns, scan_in[5] to u_packer/queue[6][6]/SCD; 2 of 19050 endpoints
+    FAIL  clocks       21 of 24 items passed
+          slew/func/typ_1p20V_25C: 160.48 ps (at most 150), u_survivor_left/read_data[50]/CLK; 1 of 9072 pins over
+    FAIL  exceptions   2 of 3 items passed
+          paths: 14 of 56 exceptions match no path in any mode
+
+Causes, and what follows:
+
+- The exceptions that matched nothing were the ``scan_en`` crossing bounds in
+  ``func`` and ``bist``, where sign-off holds ``scan_en`` at 0, and the bound on
+  the core reset synchronizer's data input in the sample domain, which is tied
+  high. The SDC now keeps the first for the flow alone and drops the second.
+- The fanout misses are the root buffers of seven gated sub-trees (the training
+  lanes' ``current_clk``), each driving 16 buffers: the tree builder limits its
+  leaf clusters to 8 but not the branching above them. The next tree build must
+  split those roots.
+- The capacitance misses are output pins in the input stage and the slew
+  misses follow from them and from the BIST enable of the coefficient table,
+  whose macro pin allows 1 ns. ``repair_design`` in the flow is run with the
+  placement estimate and never sees the routed loads of these nets.
+- The setup and hold misses are two endpoints each, within the reach of the
+  ECO stage (``make eco``), which reads the sign-off run's own parasitics.

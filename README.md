@@ -9,33 +9,45 @@ decisions per burst exactly 1,600 core cycles after the burst's last sample
 enters the 117 MHz core domain. It is one flat block, `sadr_eq`, in IHP SG13G2
 with seven single-port SRAM macros of the current SRAM release.
 
-![placed layout](doc/images/layout.png)
+![routed layout](doc/images/layout.png)
 
-The placed layout of run 02 (`runs/02_loop_rebuilt.rst`): sample banks and
+The routed layout of run 04 (`runs/04_first_full_pass.rst`): sample banks and
 coefficient table on the west edge, whitening buffers and survivor memories on
-the north and south edges to the east, logic in the middle band.
+the north and south edges to the east, logic in the middle band, TopMetal1
+supply straps north-south.
 
 ## Status
 
-The design is **not signed off**: no routed database, GDS or whole `signoff run` exists yet, and the synthesized cell count is over the sign-off size bar. The table gives each target of the
-requirements against the latest measured figure and the run behind it; open
-items stand in `signoff/pending`.
+The design is **not signed off**. Run 04 took the frozen RTL from a clean
+build folder to a routed GDS with no router or antenna violation, and one whole
+`signoff run` was made on it in every mode. Its misses stand in
+`signoff/pending` with their figures: the cell count over the size bar, two
+setup and two hold endpoints, slew, capacitance and clock-root fanout, one
+clock pin's slew, and exceptions that matched no path (the SDC has since been
+corrected). The ECO stage that repairs the timing misses on the routed
+database was started on run 04's database but has not been carried through a
+sign-off run. The table gives each target of the requirements against the
+latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run | bench, commit 0d3a405 |
-| burst period, back to back | at most 25,000 ns | 24,654 ns | bench workload, 0d3a405 |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench and gatesim, run 04 |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | bench workload, run 04 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | WNS -0.008 ns at placement (ideal clocks) | run 02 |
-| placed WNS bar of the trial netlist | no worse than -0.43 ns | -0.008 ns | run 02 |
-| hold, fast corner | >= 0 | +0.072 ns after the clock tree, before routing | run 03 |
-| starting utilization | 52% | 52% (57.7% after placement) | run 02 |
-| outline | 2:1, long side east-west | 2,773.9 x 1,387.3 um core | run 02 |
-| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,243 synthesized (5,895 ABC buffers) at LANES = 6 | run 02, open |
+| core clock, slow corner with OCV | 8.547 ns | setup WNS -0.045 ns, 2 endpoints (sign-off, extracted) | run 04, open |
+| hold, fast corner | >= 0 | -0.034 ns, 2 scan-input endpoints | run 04, open |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim`) | run 04 stitched database |
+| no control output unknown after reset | four-state simulation | 0 of 400 samples (`make reset-sim`) | run 04 stitched netlist |
+| starting utilization | 52% | 52% at the floorplan; 61% of the core after routing, macros included | run 04 |
+| outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
+| skew at port registers | sign-off window | 0.439 ns (slow), 0.283 ns (fast) after the tree | run 04, `make measure-layout` on the tree database |
+| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6 | run 04, open |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`) | CI |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench engineer's sign-off run on 0d3a405 |
-| static IR drop | 3% per rail | not run | -- |
-| DRC, LVS, routing, antennas | clean | not run | -- |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 04 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI on this commit's parent |
+| routing, antennas | clean | 0 router violations, 0 antenna violations | run 04 |
+| static IR drop | 3% per rail | see run 04 record | run 04 |
+| DRC, LVS | clean, no waiver | see run 04 record | run 04 |
 
 ## Documents
 
