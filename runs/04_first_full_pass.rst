@@ -109,8 +109,9 @@ Whole sign-off run
 ``make signoff-run`` on ``8_final.odb`` and ``8_final.gds``, every group and
 mode, ``-j 8``. Passed: lock, design, bench (12 runs), coverage (100% of lines
 and branches), gatesim on both netlists, rtl, equiv, structure, crossings,
-placement, macros, grid, routing, antenna, power, parasitics, corners, sdc,
-constrained. Missed::
+placement, macros, grid, routing, antenna, power, ir, lvs, mutants, parasitics,
+corners, sdc, constrained. The DRC deck had not finished when this record was
+written. Missed::
 
     OPEN  size         1.1319e+05 cells (at most 96000), buffers and ties aside
     FAIL  electrical   6 of 28 items passed
@@ -141,3 +142,14 @@ Causes, and what follows:
   placement estimate and never sees the routed loads of these nets.
 - The setup and hold misses are two endpoints each, within the reach of the
   ECO stage (``make eco``), which reads the sign-off run's own parasitics.
+
+Static IR drop at the sign-off power, fed over every TopMetal1 strap as the
+block's supply pins::
+
+    Worstcase IR drop: 7.85e-04 V
+    Percentage drop  : 0.07 %
+    Worstcase IR drop: 5.87e-04 V
+    Percentage drop  : 0.05 %
+
+The chip's real feed points are not known to the block, so this figure holds
+only for a grid joined over all its straps.

@@ -44,10 +44,11 @@ latest measured figure and the run behind it.
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6 | run 04, open |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`) | CI |
 | coverage | 90% of lines and branches | 100% and 100% | CI, run 04 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI on this commit's parent |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 in CI; passed in the whole run | CI, run 04 sign-off |
 | routing, antennas | clean | 0 router violations, 0 antenna violations | run 04 |
-| static IR drop | 3% per rail | see run 04 record | run 04 |
-| DRC, LVS | clean, no waiver | see run 04 record | run 04 |
+| static IR drop | 3% per rail | 0.07% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 04 sign-off |
+| LVS | clean | 12 of 12 items passed | run 04 sign-off |
+| DRC | clean, no waiver | not finished when this was written; see the run record | run 04 sign-off |
 
 ## Documents
 
