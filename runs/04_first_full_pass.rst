@@ -132,6 +132,8 @@ Causes, and what follows:
   ``func`` and ``bist``, where sign-off holds ``scan_en`` at 0, and the bound on
   the core reset synchronizer's data input in the sample domain, which is tied
   high. The SDC now keeps the first for the flow alone and drops the second.
+  A run of the sdc and exceptions checks alone on the same database with the
+  corrected SDC passed (42 exceptions, every one matching a path).
 - The fanout misses are the root buffers of seven gated sub-trees (the training
   lanes' ``current_clk``), each driving 16 buffers: the tree builder limits its
   leaf clusters to 8 but not the branching above them. The next tree build must

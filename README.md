@@ -24,7 +24,7 @@ build folder to a routed GDS with no router or antenna violation, and one whole
 `signoff/pending` with their figures: the cell count over the size bar, two
 setup and two hold endpoints, slew, capacitance and clock-root fanout, one
 clock pin's slew, and exceptions that matched no path (the SDC has since been
-corrected). The ECO stage that repairs the timing misses on the routed
+corrected, and the exceptions check passes on it). The ECO stage that repairs the timing misses on the routed
 database was started on run 04's database but has not been carried through a
 sign-off run. The table gives each target of the requirements against the
 latest measured figure and the run behind it.
