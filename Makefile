@@ -3,7 +3,7 @@ SHELL := /usr/bin/env bash
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
 export TMPDIR ?= /tmp
@@ -168,11 +168,11 @@ clean-flow:
 -include scripts/layout.mk
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: check-release check-floorplan finish views
+signoff: check-release check-floorplan eco views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/8_final.odb || status=1; \
-	$(MAKE) reset-sim reset-sim-negative RESET_NETLIST=$(RESULTS)/8_final.v || status=1; \
-	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(RESULTS)/8_final.odb || status=1; \
+	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/$(FINAL_STAGE).odb || status=1; \
+	$(MAKE) reset-sim reset-sim-negative RESET_NETLIST=$(RESULTS)/$(FINAL_STAGE).v || status=1; \
+	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(RESULTS)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) measure-layout measure-layout-negative || status=1; \
 	exit $$status

@@ -4,8 +4,10 @@ PLACE_DB ?= $(RESULTS)/5_place.odb
 BACKEND_RESULTS ?= $(RESULTS)
 BACKEND_REPORTS ?= $(REPORTS)
 BACKEND_LOGS ?= $(LOGS)
+# content stamps of each stage's scripts, so that a stage is redone when they change and not when their dates do
+BACKEND_STAMPS ?= $(dir $(BACKEND_RESULTS))stamps
 FUNC_SDC ?= flow/sadr_eq_func.sdc
-FINAL_STAGE ?= 8_final
+FINAL_STAGE ?= 9_eco
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 SIGNOFF_CONFIG ?= signoff/sadr_eq.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
@@ -26,36 +28,52 @@ STREAM = klayout -b -r flow/stream.py -rd tech=$(KIT_KLAYOUT)/sg13g2.lyt -rd lay
 
 .PHONY: stitch cts route finish eco views signoff-run
 
-$(BACKEND_RESULTS)/5_stitch.odb: $(PLACE_DB) flow/stitch.tcl flow/backend.tcl $(FUNC_SDC)
+$(BACKEND_STAMPS)/stitch: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/stitch.tcl flow/backend.tcl $(FUNC_SDC)
+
+$(BACKEND_RESULTS)/5_stitch.odb: $(PLACE_DB) $(BACKEND_STAMPS)/stitch
 	$(BACKEND_STAGE) flow/stitch.tcl 2>&1 | tee $(BACKEND_LOGS)/5_stitch.log
 
-$(BACKEND_RESULTS)/6_cts.odb: $(BACKEND_RESULTS)/5_stitch.odb flow/cts.tcl flow/backend.tcl $(FUNC_SDC)
+$(BACKEND_STAMPS)/cts: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/cts.tcl flow/backend.tcl $(FUNC_SDC)
+
+$(BACKEND_RESULTS)/6_cts.odb: $(BACKEND_RESULTS)/5_stitch.odb $(BACKEND_STAMPS)/cts
 	$(BACKEND_STAGE) flow/cts.tcl 2>&1 | tee $(BACKEND_LOGS)/6_cts.log; $(call CHECK_LOG,$(BACKEND_LOGS)/6_cts.log)
 
-$(BACKEND_RESULTS)/7_grt.odb: $(BACKEND_RESULTS)/6_cts.odb flow/route.tcl flow/backend.tcl
+$(BACKEND_STAMPS)/route: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/route.tcl flow/backend.tcl
+
+$(BACKEND_RESULTS)/7_grt.odb: $(BACKEND_RESULTS)/6_cts.odb $(BACKEND_STAMPS)/route
 	$(call BACKEND_STAGE,ROUTE_STEP=global) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/7_grt.log
 
-$(BACKEND_RESULTS)/7_route.odb: $(BACKEND_RESULTS)/7_grt.odb
+$(BACKEND_RESULTS)/7_route.odb: $(BACKEND_RESULTS)/7_grt.odb $(BACKEND_STAMPS)/route
 	$(call BACKEND_STAGE,ROUTE_STEP=detail) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/7_route.log
 
-$(BACKEND_RESULTS)/8_final.odb $(BACKEND_RESULTS)/8_final.def &: $(BACKEND_RESULTS)/7_route.odb flow/finish.tcl
+$(BACKEND_STAMPS)/finish: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/finish.tcl flow/backend.tcl
+
+$(BACKEND_RESULTS)/8_final.odb $(BACKEND_RESULTS)/8_final.def &: $(BACKEND_RESULTS)/7_route.odb $(BACKEND_STAMPS)/finish
 	$(BACKEND_STAGE) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
 
-# The ECO starts from the routed database and the parasitics of the last sign-off run on it, so it runs only
-# when asked for.
-eco:
-	@test -f $(BACKEND_RESULTS)/8_final.odb -a -d $(SIGNOFF_OUT)/parasitics || \
-	  { echo "eco: needs $(BACKEND_RESULTS)/8_final.odb and a sign-off run in $(SIGNOFF_OUT)"; exit 1; }
-	$(BACKEND_STAGE) flow/eco.tcl 2>&1 | tee $(BACKEND_LOGS)/9_eco.log
-	$(MAKE) $(BACKEND_RESULTS)/9_eco.gds
+# The ECO mends the last misses on the routed database, timed on the parasitics that the finishing stage
+# extracted from it.
+$(BACKEND_STAMPS)/eco: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/eco.tcl flow/backend.tcl
 
-$(BACKEND_RESULTS)/%.gds: $(BACKEND_RESULTS)/%.def flow/stream.py
+$(BACKEND_RESULTS)/9_eco.odb $(BACKEND_RESULTS)/9_eco.def &: $(BACKEND_RESULTS)/8_final.odb $(BACKEND_STAMPS)/eco
+	$(BACKEND_STAGE) flow/eco.tcl 2>&1 | tee $(BACKEND_LOGS)/9_eco.log; $(call CHECK_LOG,$(BACKEND_LOGS)/9_eco.log)
+
+$(BACKEND_STAMPS)/stream: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/stream.py
+
+$(BACKEND_RESULTS)/%.gds: $(BACKEND_RESULTS)/%.def $(BACKEND_STAMPS)/stream
 	@$(TIMED) $(STREAM) -rd in_def=$< -rd out=$@ 2>&1 | tee $(BACKEND_LOGS)/$*_stream.log
 
 stitch: $(BACKEND_RESULTS)/5_stitch.odb
 cts: $(BACKEND_RESULTS)/6_cts.odb
 route: $(BACKEND_RESULTS)/7_route.odb
 finish: $(BACKEND_RESULTS)/8_final.gds
+eco: $(BACKEND_RESULTS)/9_eco.gds
 
 # the abstract, netlists, parasitics and pin order first, then each timing view and mode in a session of its own
 views: $(BACKEND_RESULTS)/$(FINAL_STAGE).gds

@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/backend.tcl
 open_corners 8_final.odb
 
-# sign-off's own parasitics of this layout, one set per corner
-foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  read_spef -corner $corner $::env(SIGNOFF_OUT)/parasitics/$name.spef
+# this layout's own extracted parasitics, one set per corner, as the finishing stage wrote them
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/8_final_$corner.spef
 }
 read_constraints
 report_stage 9_eco_start
@@ -24,9 +24,146 @@ foreach net [$block getNets] {
   }
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the inputs that count against Liberty's fanout limit: antenna diodes are only capacitance
+proc fanout_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_clock_buffer {inst} {
+  return [expr {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# The tree builder leaves the root buffer of some gated branches driving 16 buffers against Liberty's fanout
+# limit of 8. Such a buffer is cloned: the loads are cut along the longer side of their spread into groups of
+# 8 at most, the buffer keeps the group nearest to it, and each other group gets a copy of the buffer at its
+# centre, fed from the same net. No level is added, so the branch's arrival barely moves.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach net [$block getNets] {
+    set loads [fanout_loads $net]
+    if {[$net getSigType] ne "CLOCK" || [llength $loads] <= $limit} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {![is_clock_buffer $driver]} {
+      error "eco: clock net [$net getName] drives [llength $loads] inputs from a cell that is not a tree buffer"
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+    set count [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $count - 1) / $count}]
+    set groups {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      lappend groups [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+    }
+    lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+    set nearest [lindex [lsort -real -index 1 [lmap group $groups {
+      lassign [centre $group] x y
+      list $group [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]] 0 0]
+    set input [[$driver findITerm A] getNet]
+    set rule [$net getNonDefaultRule]
+    foreach group $groups {
+      if {$group eq $nearest} {
+        continue
+      }
+      set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$index]
+      set branch [odb::dbNet_create $block clknet_eco_$index]
+      $branch setSigType CLOCK
+      if {$rule ne "NULL"} {
+        $branch setNonDefaultRule $rule
+      }
+      [$clone findITerm A] connect $input
+      [$clone findITerm X] connect $branch
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lassign [centre $group] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      puts "eco: [$driver getName] keeps [llength $nearest] of [llength $loads] loads, [$clone getName] takes [llength $group]"
+      incr index
+    }
+    if {[llength [fanout_loads $input]] > $limit} {
+      error "eco: [$input getName] now drives [llength [fanout_loads $input]] inputs"
+    }
+  }
+  puts "eco: $index clock buffers cloned"
+}
+
+# A register that the tree hung on a trunk net far from its driver gets a slow clock edge. It gets a leaf
+# buffer of its own beside it, fed from that net: the net's fanout is unchanged, and the register is then
+# clocked about one buffer after the trunk, as the leaves around it are.
+proc buffer_slow_clock_sinks {slew} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ||
+        [get_property $pin slew_max] <= $slew} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {![is_clock_buffer $driver]} {
+      error "eco: [$inst getName]/CLK is driven by a cell that is not a tree buffer"
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_sink_$index]
+    set leaf [odb::dbNet_create $block clknet_eco_sink_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s/CLK at %.3f ns on %s gets %s" [$inst getName] [get_property $pin slew_max] [$net getName] \
+      [$buffer getName]]
+    incr index
+  }
+  puts "eco: $index register clock pins buffered"
+}
+
 remove_fillers
 global_route -start_incremental
-repair_design
+split_clock_fanout 8
+# 0.14 ns at the slow corner is about 0.12 ns at the typical one, under the sharp-edge limit of 0.15 ns there
+buffer_slow_clock_sinks 0.14
+# The new nets carry no parasitics until they are routed, so slew and capacitance keep 20% in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Only new and resized cells move: every other cell is locked while the rows are legalized.
@@ -68,7 +205,14 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, $touched nets to route again"
+# fill cells were taken out before the repair, so the count is of cells that were not there before it
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/9_eco_congestion.rpt
 
 route_detail 9_eco

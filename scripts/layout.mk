@@ -1,4 +1,4 @@
-LAYOUT_DB ?= $(RESULTS)/8_final.odb
+LAYOUT_DB ?= $(RESULTS)/$(FINAL_STAGE).odb
 LAYOUT_BUILD ?= $(BUILD)/checks/measure_layout
 LAYOUT_SPEF_SLOW ?= $(wildcard $(basename $(LAYOUT_DB))_slow.spef)
 LAYOUT_SPEF_FAST ?= $(wildcard $(basename $(LAYOUT_DB))_fast.spef)
