@@ -131,8 +131,8 @@ proc buffer_slow_clock_sinks {slew} {
   foreach pin [get_pins -hierarchical */CLK] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ||
-        [get_property $pin slew_max] <= $slew} {
+    set before [get_property $pin slew_max]
+    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || $before <= $slew} {
       continue
     }
     set net [$iterm getNet]
@@ -150,11 +150,102 @@ proc buffer_slow_clock_sinks {slew} {
     lassign [$iterm getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "eco: %s/CLK at %.3f ns on %s gets %s" [$inst getName] [get_property $pin slew_max] [$net getName] \
+    puts [format "eco: %s/CLK at %.3f ns on %s gets %s" [$inst getName] $before [$net getName] \
       [$buffer getName]]
     incr index
   }
   puts "eco: $index register clock pins buffered"
+}
+
+# Slew and capacitance misses, as the timer lists them on the extracted parasitics at each corner. Repair's
+# own buffering cannot see wires on the nets that it creates, and chose one-drive buffers for long wires, so each
+# miss gets a sized buffer by rule: an output that drives too much capacitance, or an input whose slow edge
+# comes from a weak driver, gets a buffer of drive 8 beside the driver that takes all its loads; an input with
+# a tighter limit of its own (an SRAM pin) gets a buffer of drive 4 beside it that takes that input alone.
+proc design_rule_misses {} {
+  # An SRAM output may drive 64 fF (its Liberty views), and the reroute around the ECO's cells moved some by a
+  # few fF through coupling, so those outputs are held here to 90% of that.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set_max_capacitance 0.0576 [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set misses {}
+  foreach corner {slow fast} {
+    set report $::env(REPORTS_DIR)/9_eco_rules_$corner.txt
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+    set source [open $report]
+    set kind ""
+    foreach line [split [read $source] \n] {
+      if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+        continue
+      }
+      if {[string match *VIOLATED* $line]} {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit value] || $kind eq ""} {
+          error "eco: cannot read '$line' in $report"
+        }
+        dict set misses $name [list $kind $limit]
+      }
+    }
+    close $source
+  }
+  return $misses
+}
+
+proc repair_rule_misses {} {
+  set block [ord::get_db_block]
+  set done {}
+  set index 0
+  dict for {name entry} [design_rule_misses] {
+    lassign $entry kind limit
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net [$net getName] misses its $kind limit at $name"
+    }
+    if {$kind eq "slew" && [$iterm isInputSignal] && $limit < 2.0} {
+      lassign [$iterm getAvgXY] found x y
+      set cell sg13g2_buf_4
+      set loads [list $name]
+    } else {
+      if {[dict exists $done [$net getName]]} {
+        continue
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: [$net getName] has no driver"
+      }
+      lassign [$driver getAvgXY] found x y
+      set cell sg13g2_buf_8
+      set loads {}
+    }
+    set net_name [$net getName]
+    dict set done $net_name 1
+    set arguments [list -buffer_cell $cell -net [get_nets -of_objects $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_rule_$index -net_name eco_rule_net_$index]
+    if {[llength $loads]} {
+      # with one load pin, the net is taken from that pin
+      set arguments [lreplace $arguments 2 3]
+      lappend arguments -load_pins [list $pin]
+    }
+    insert_buffer {*}$arguments
+    puts "eco: $kind miss at $name ($limit): $cell on $net_name[expr {[llength $loads] ? " before that input" : ""}]"
+    incr index
+  }
+  puts "eco: $index buffers for slew and capacitance"
 }
 
 remove_fillers
@@ -162,9 +253,10 @@ global_route -start_incremental
 split_clock_fanout 8
 # 0.14 ns at the slow corner is about 0.12 ns at the typical one, under the sharp-edge limit of 0.15 ns there
 buffer_slow_clock_sinks 0.14
-# The new nets carry no parasitics until they are routed, so slew and capacitance keep 20% in hand.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_rule_misses
+# Nets that the repair touches lose their extracted wires until they are routed again, so setup is repaired
+# with 0.1 ns in hand: with 0.02, a path judged at +0.071 ns after two pin swaps read -0.026 ns once routed.
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Only new and resized cells move: every other cell is locked while the rows are legalized.
 set locked {}

@@ -88,7 +88,7 @@ failed.
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
 | `make stitch cts route finish` | back-end stages (`flow/backend.mk`), a database each, to `build/flow/results/8_final.gds` |
-| `make eco` | timing repair on the routed database with the sign-off run's parasitics, as a script (`flow/eco.tcl`); not yet run |
+| `make eco` | the ECO stage on the routed database (`flow/eco.tcl`): splits clock roots over the fanout limit, buffers slow register clock pins, slew and capacitance misses, then setup and hold repair on the finishing stage's extracted parasitics, reroute, fill, extraction and GDS (`build/flow/results/9_eco.gds`, the final stage) |
 | `make views` | abstract, netlist, parasitics, pin order and a timing model per corner, each corner in a session of its own |
 | `make measure-layout` | utilization, clock insertion delay and skew at port registers on the final layout |
 | `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
@@ -97,4 +97,6 @@ failed.
 | `make cases` | regenerates `tests/cases` from the model |
 
 Every stage saves its database under `build/` and is redone when the content of
-its inputs changes.
+its inputs changes. The stages run at `NUM_CORES=8` unless told otherwise; the
+results repeat exactly only at a fixed thread count, and every recorded run
+used 8.
