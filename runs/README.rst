@@ -10,5 +10,6 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 01   6f1d9d7     placement        -1.637   -317.1    --      --        --     2,183,027 (60%)    01_first_placement
 02   0d3a405     placement        -0.008   -0.008    --      --        --     2,220,518 (58%)    02_loop_rebuilt
 03   0d3a405     global route     -0.51    --        0.072   0 first   --     --                 03_clock_tree_and_global_route
-04   f2bb163     GDS, sign-off    -0.045   -0.062    -0.034  0         --     2,358,615 (61%)    04_first_full_pass
+04   f2bb163     GDS, sign-off    -0.045   -0.062    -0.034  0         clean  2,358,615 (61%)    04_first_full_pass
+05   b0b5145     ECO, sign-off    -0.025   -0.025    0.034   0         --     2,360,346 (61%)    05_eco
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

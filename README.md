@@ -11,44 +11,46 @@ with seven single-port SRAM macros of the current SRAM release.
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of run 04 (`runs/04_first_full_pass.rst`): sample banks and
-coefficient table on the west edge, whitening buffers and survivor memories on
-the north and south edges to the east, logic in the middle band, TopMetal1
-supply straps north-south.
+The routed layout of run 05 (`runs/05_eco.rst`), the ECO stage on run 04's
+routed database: sample banks and coefficient table on the west edge,
+whitening buffers and survivor memories on the north and south edges to the
+east, logic in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
 The design is **not signed off**. Run 04 took the frozen RTL from a clean
-build folder to a routed GDS with no router or antenna violation, and one whole
-`signoff run` was made on it in every mode. Its misses stand in
-`signoff/pending` with their figures: the cell count over the size bar, two
-setup and two hold endpoints, slew, capacitance and clock-root fanout, one
-clock pin's slew, and exceptions that matched no path (the SDC has since been
-corrected, and the exceptions check passes on it). The ECO stage that repairs the timing misses on the routed
-database was started on run 04's database but has not been carried through a
-sign-off run. The table gives each target of the requirements against the
-latest measured figure and the run behind it.
+build folder to a routed GDS; run 05 is the ECO stage (`make eco`) on that
+routed database, and one whole `signoff run` was made on its GDS in every mode
+(commit b0b5145's ECO stage). Its misses stand in `signoff/pending` with their
+figures: the cell count over the size bar, one setup endpoint at -0.025 ns,
+and electrical (one SRAM output at 72.8 fF against 64 fF, seven input pins a
+few picoseconds over their slew limits, and 14 ports that meet logic with no
+buffer). `make signoff` has not been run end to end from a clean checkout:
+every stage was run through its make target, but run 04's stages were kept
+when the SDC changed (see the run record). The table gives each target of the
+requirements against the latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench and gatesim, run 04 |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench and gatesim, run 05 sign-off |
 | burst period, back to back | at most 25,000 ns | 24,654 ns | bench workload, run 04 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | setup WNS -0.045 ns, 2 endpoints (sign-off, extracted) | run 04, open |
-| hold, fast corner | >= 0 | -0.034 ns, 2 scan-input endpoints | run 04, open |
-| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim`) | run 04 stitched database |
-| no control output unknown after reset | four-state simulation | 0 of 400 samples (`make reset-sim`) | run 04 stitched netlist |
-| starting utilization | 52% | 52% at the floorplan; 61% of the core after routing, macros included | run 04 |
+| core clock, slow corner with OCV | 8.547 ns | setup WNS -0.025 ns, 1 endpoint (sign-off, extracted) | run 05, open |
+| hold, every corner | >= 0 | met; fast-corner WNS +0.034 ns | run 05 sign-off |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 05 |
+| no control output unknown after reset | four-state simulation | 0 of 400 samples (`make reset-sim` on `9_eco.v`) | run 05 |
+| starting utilization | 52% | 52% at the floorplan; 54.1% of the core outside the macros after the ECO, without fill | run 05, `make measure-layout` |
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | 0.439 ns (slow), 0.283 ns (fast) after the tree | run 04, `make measure-layout` on the tree database |
+| skew at port registers | sign-off window | core clock 0.334 ns (slow), 0.157 ns (fast) against 0.855 ns | run 05, `make measure-layout` |
+| clock edges, fanout | sign-off clocks and electrical checks | clocks passed; no fanout miss | run 05 sign-off |
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6 | run 04, open |
-| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`) | CI |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 04 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 in CI; passed in the whole run | CI, run 04 sign-off |
-| routing, antennas | clean | 0 router violations, 0 antenna violations | run 04 |
-| static IR drop | 3% per rail | 0.07% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 04 sign-off |
-| LVS | clean | 12 of 12 items passed | run 04 sign-off |
-| DRC | clean, no waiver | not finished when this was written; see the run record | run 04 sign-off |
+| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 05 sign-off |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 05 sign-off |
+| routing, antennas | clean | 0 router violations, 0 antenna violations | run 05 |
+| static IR drop | 3% per rail | 0.06% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 05 sign-off |
+| LVS | clean | 12 of 12 items passed | run 05 sign-off |
+| DRC | clean, no waiver | run 05: not finished when this was written; run 04 GDS: passed (3 of 3 items) | run 05 sign-off, run 04 `--only drc` |
 
 ## Documents
 
