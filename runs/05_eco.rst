@@ -117,7 +117,7 @@ Whole sign-off run
 Passed: lock, design, structure, placement, bench (12 runs), antenna, equiv,
 crossings, grid, coverage, parasitics, corners, macros, gatesim, clocks,
 constrained, exceptions, sdc, power, routing, rtl, mutants (26 of 30 and 15 of
-20 caught), ir (0.06% VDD, 0.05% VSS), lvs (12 of 12). The DRC deck had not finished when this was written. Open under
+20 caught), ir (0.06% VDD, 0.05% VSS), goals, lvs (12 of 12) and drc (3 of 3 items, 6,438 s; the deck does not check density). Verdict: ``SIGNOFF OPEN sadr_eq (not signed off): 26 passed; open: size, slack, electrical``. Open under
 their pending rows::
 
     OPEN  size         1.1319e+05 cells (at most 96000)

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. Slack at the slow corner in ns; hold
+One row per run that decided something. ``signoff.csv`` holds the figures of
+the last whole sign-off run (run 05), written by ``signoff run --record``. Slack at the slow corner in ns; hold
 at the fast corner; overflow from global routing; DRC from the sign-off deck.
 
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
@@ -11,5 +12,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 02   0d3a405     placement        -0.008   -0.008    --      --        --     2,220,518 (58%)    02_loop_rebuilt
 03   0d3a405     global route     -0.51    --        0.072   0 first   --     --                 03_clock_tree_and_global_route
 04   f2bb163     GDS, sign-off    -0.045   -0.062    -0.034  0         clean  2,358,615 (61%)    04_first_full_pass
-05   b0b5145     ECO, sign-off    -0.025   -0.025    0.034   0         --     2,360,346 (61%)    05_eco
+05   b0b5145     ECO, sign-off    -0.025   -0.025    0.034   0         clean  2,360,346 (61%)    05_eco
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

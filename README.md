@@ -21,7 +21,8 @@ east, logic in the middle band, TopMetal1 supply straps north-south.
 The design is **not signed off**. Run 04 took the frozen RTL from a clean
 build folder to a routed GDS; run 05 is the ECO stage (`make eco`) on that
 routed database, and one whole `signoff run` was made on its GDS in every mode
-(commit b0b5145's ECO stage). Its misses stand in `signoff/pending` with their
+(commit b0b5145's ECO stage): `SIGNOFF OPEN`, 26 checks passed, DRC and LVS
+among them, and three open. Their misses stand in `signoff/pending` with their
 figures: the cell count over the size bar, one setup endpoint at -0.025 ns,
 and electrical (one SRAM output at 72.8 fF against 64 fF, seven input pins a
 few picoseconds over their slew limits, and 14 ports that meet logic with no
@@ -50,7 +51,7 @@ requirements against the latest measured figure and the run behind it.
 | routing, antennas | clean | 0 router violations, 0 antenna violations | run 05 |
 | static IR drop | 3% per rail | 0.06% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 05 sign-off |
 | LVS | clean | 12 of 12 items passed | run 05 sign-off |
-| DRC | clean, no waiver | run 05: not finished when this was written; run 04 GDS: passed (3 of 3 items) | run 05 sign-off, run 04 `--only drc` |
+| DRC | clean, no waiver | passed, 3 of 3 items (density not checked by the deck) | run 05 sign-off; run 04 GDS passed too |
 
 ## Documents
 
