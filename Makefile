@@ -168,7 +168,7 @@ clean-flow:
 -include scripts/layout.mk
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: check-release check-floorplan eco views
+signoff: check-release check-floorplan eco2 views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/$(FINAL_STAGE).odb || status=1; \

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "9_eco"
+stage = "10_eco2"
 
 [files]
 synth = "build/flow/results/1_synth.v"
