@@ -1,0 +1,83 @@
+Run 07: ``make signoff`` from a clean checkout
+==============================================
+
+``make signoff NUM_CORES=8`` in a fresh clone of commit 6e9f6fd (the commit
+that closed run 05), with an empty build folder: release set-up, synthesis,
+every stage to ``9_eco`` (that commit's final stage), the hand-off views, then
+the sign-off command and the project's own checks. It ran beside the work of
+run 06, at a lower scheduling priority from the global routing stage on, so
+its stage times are longer than a machine of its own would give.
+
+Stages
+------
+
+=============  =======  ============================================================
+stage          time     slack (our extraction or estimate, slow setup / fast hold)
+=============  =======  ============================================================
+synthesis      260 s
+floorplan      7 s
+scan           6 s
+power grid     23 s
+placement      511 s
+stitching      72 s
+clock tree     281 s    +0.016 / +0.064 ns, as run 04
+global route   1486 s   -0.166 / +0.038 ns (run 04: -0.166 / +0.054 ns)
+detail route   5775 s
+finish         269 s    +0.017 / -0.018 ns (run 04: -0.045 / -0.017 ns)
+first ECO      6256 s   +0.033 / +0.034 ns
+GDS            35 s     then the hand-off views, about 13 minutes
+=============  =======  ============================================================
+
+Against run 04's kept databases
+-------------------------------
+
+The synthesis database and the floorplan, scan, power grid, placement and
+stitching databases are byte-identical to those that runs 04 to 06 were built
+on; the synthesized netlist differs only in the checkout's path inside its
+source attributes. The clock tree
+database differs: ``flow/cts.tcl`` hangs the SRAM clock pins on register
+leaves in the order of ``lsort -unique`` over the macros' object handles,
+which are memory addresses, so the order and names of the seven macro clock
+buffers, and the legalization after them, change from one run to the next
+(the log lists the macros in another order, and the legalizer mirrored 49,583
+cells against 49,584). From there on the runs differ in detail: the global
+route after the diodes starts from 4,967,138.6 um of wire against 4,967,138.5,
+and detailed routing took other paths. The stage is thus not exactly
+repeatable at a fixed thread count; sorting the macros by name would make it
+so, and needs a new run from the clock tree on.
+
+Sign-off on the rebuilt layout
+------------------------------
+
+The ECO stage of that commit (7 clock roots cloned, 2 register clock pins
+buffered, 34 buffers for slew and capacitance, 76 cells added, 89 nets routed
+again) left no setup miss on the rebuilt layout in our extraction. The whole
+sign-off run that ``make signoff`` then starts (``-j 8``, with commit
+6e9f6fd's pending list) had printed, when this record was written::
+
+    OPEN  size         1 of 2 items passed
+    PASS  structure, bench, equiv, crossings, placement, coverage, grid,
+          antenna, parasitics, corners, lock, design
+    OPEN  electrical   24 of 28 items passed
+          capacitance/func/slow_1p08V_125C: 3 pins over; worst u_sample_bank1/u_macro/A_DOUT[50] 67.27 fF (at most 64), u_input/_3804_/Y 302.8 fF (at most 300)
+          port_buffers: 13 ports meet logic with no buffer or pad between
+    FAIL  slack        60 of 61 items passed
+          pending/*: nothing fails under the pending row sadr_eq:slack: remove the row
+
+So on the rebuilt layout that commit's ECO stage met setup and hold, and its
+pending row for slack no longer matched a miss, which sign-off counts as a
+failure: the run cannot end better than ``SIGNOFF FAIL``. Its electrical misses
+are of the kind that the second ECO round (run 06) mends: an SRAM output and a
+cell output just over their capacitance limits on nets moved by the reroute,
+and unbuffered ports. The run's DRC, LVS and later checks and the project's own
+checks had not finished when the session's work was landed; nothing further is
+claimed for them.
+
+What this run shows, and what it does not
+-----------------------------------------
+
+It shows that ``make signoff`` builds from a clean checkout through synthesis,
+every stage, both the GDS and the hand-off views, and reaches the sign-off
+command without a manual step. It does not show that a rebuild reproduces the
+layout of runs 04 to 06, since the clock tree stage is not exactly repeatable,
+and it was not made with the second ECO round, which came after that commit.

@@ -11,47 +11,52 @@ with seven single-port SRAM macros of the current SRAM release.
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of run 05 (`runs/05_eco.rst`), the ECO stage on run 04's
-routed database: sample banks and coefficient table on the west edge,
+The routed layout of run 06 (`runs/06_eco2.rst`), the second ECO round on
+run 05's routed database: sample banks and coefficient table on the west edge,
 whitening buffers and survivor memories on the north and south edges to the
 east, logic in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
 The design is **not signed off**. Run 04 took the frozen RTL from a clean
-build folder to a routed GDS; run 05 is the ECO stage (`make eco`) on that
-routed database, and one whole `signoff run` was made on its GDS in every mode
-(commit b0b5145's ECO stage): `SIGNOFF OPEN`, 26 checks passed, DRC and LVS
-among them, and three open. Their misses stand in `signoff/pending` with their
-figures: the cell count over the size bar, one setup endpoint at -0.025 ns,
-and electrical (one SRAM output at 72.8 fF against 64 fF, seven input pins a
-few picoseconds over their slew limits, and 14 ports that meet logic with no
-buffer). `make signoff` has not been run end to end from a clean checkout:
-every stage was run through its make target, but run 04's stages were kept
-when the SDC changed (see the run record). The table gives each target of the
+build folder to a routed GDS; run 05 is the first ECO round (`make eco`) on
+that routed database and run 06 the second (`make eco2`), and one whole
+`signoff run` was started on run 06's GDS in every mode. The kernel's
+out-of-memory killer stopped it after 88 minutes, with every check but DRC and
+goals finished: all passed but size, whose miss stands in `signoff/pending`
+with its figure (113,190 logic cells against 96,000). Setup, hold, slew,
+capacitance and port buffers, open after run 05, passed. The DRC of run 06's
+GDS has not finished (run 05's GDS passed it), so run 06 has no verdict and
+`runs/signoff.csv` still holds run 05's figures. `make signoff` from a clean checkout (run 07, of
+commit 6e9f6fd, whose final stage was the first ECO round) built everything
+from an empty build folder through GDS and the hand-off views and started the
+sign-off command, whose run had not finished when this was written; it has not
+been run with the second ECO round. Its clock tree stage is not exactly
+repeatable (see the run record), so a rebuild gives a layout of its own rather
+than run 06's. The table gives each target of the
 requirements against the latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench and gatesim, run 05 sign-off |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench and gatesim, run 05 sign-off (run 06: bench and gatesim passed) |
 | burst period, back to back | at most 25,000 ns | 24,654 ns | bench workload, run 04 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | setup WNS -0.025 ns, 1 endpoint (sign-off, extracted) | run 05, open |
-| hold, every corner | >= 0 | met; fast-corner WNS +0.034 ns | run 05 sign-off |
-| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 05 |
-| no control output unknown after reset | four-state simulation | 0 of 400 samples (`make reset-sim` on `9_eco.v`) | run 05 |
-| starting utilization | 52% | 52% at the floorplan; 54.1% of the core outside the macros after the ECO, without fill | run 05, `make measure-layout` |
+| core clock, slow corner with OCV | 8.547 ns | met: sign-off slack check passed (60 of 60 items); our extraction +0.091 ns | run 06 |
+| hold, every corner | >= 0 | met: sign-off slack check passed; our extraction, fast corner, +0.030 ns | run 06 |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `10_eco2.odb`) | run 06 |
+| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on `10_eco2.v`) | run 06 |
+| starting utilization | 52% | 52% at the floorplan; 54.1% of the core outside the macros after both ECO rounds, without fill | run 06, `make measure-layout` |
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | core clock 0.334 ns (slow), 0.157 ns (fast) against 0.855 ns | run 05, `make measure-layout` |
-| clock edges, fanout | sign-off clocks and electrical checks | clocks passed; no fanout miss | run 05 sign-off |
+| skew at port registers | sign-off window | core clock 0.333 ns (slow), 0.157 ns (fast) against 0.855 ns | run 06, `make measure-layout` |
+| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed | run 06 sign-off |
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6 | run 04, open |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 05 sign-off |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 05 sign-off |
-| routing, antennas | clean | 0 router violations, 0 antenna violations | run 05 |
-| static IR drop | 3% per rail | 0.06% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 05 sign-off |
-| LVS | clean | 12 of 12 items passed | run 05 sign-off |
-| DRC | clean, no waiver | passed, 3 of 3 items (density not checked by the deck) | run 05 sign-off; run 04 GDS passed too |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 05 sign-off (run 06: passed) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 05 sign-off (run 06: passed) |
+| routing, antennas | clean | 0 router violations, 0 antenna violations; sign-off routing and antenna checks passed | run 06 |
+| static IR drop | 3% per rail | 0.06% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 05 sign-off (run 06: passed) |
+| LVS | clean | 12 of 12 items passed | run 06 sign-off |
+| DRC | clean, no waiver | passed, 3 of 3 items (density not checked by the deck) | run 05 sign-off; run 06 GDS not finished |
 
 ## Documents
 
@@ -91,7 +96,8 @@ failed.
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
 | `make stitch cts route finish` | back-end stages (`flow/backend.mk`), a database each, to `build/flow/results/8_final.gds` |
-| `make eco` | the ECO stage on the routed database (`flow/eco.tcl`): splits clock roots over the fanout limit, buffers slow register clock pins, slew and capacitance misses, then setup and hold repair on the finishing stage's extracted parasitics, reroute, fill, extraction and GDS (`build/flow/results/9_eco.gds`, the final stage) |
+| `make eco` | the first ECO round on the routed database (`flow/eco.tcl`): splits clock roots over the fanout limit, buffers slow register clock pins, slew and capacitance misses, then setup and hold repair on the finishing stage's extracted parasitics, reroute, fill, extraction and GDS (`build/flow/results/9_eco.gds`) |
+| `make eco2` | the second ECO round (`flow/eco2.tcl`) on the first round's database and extraction: a buffer at each port that meets logic, buffers for cell pins within 8% of a slew or capacitance limit, twice the spacing for SRAM pin nets from 70% of a limit, setup and hold repair, diodes for SRAM pin nets left with none, reroute, fill, extraction and GDS (`build/flow/results/10_eco2.gds`, the final stage) |
 | `make views` | abstract, netlist, parasitics, pin order and a timing model per corner, each corner in a session of its own |
 | `make measure-layout` | utilization, clock insertion delay and skew at port registers on the final layout |
 | `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
