@@ -138,34 +138,50 @@ Own checks on ``10_eco2``
   and a timing model for each corner and constraints for each mode, each in a
   session of its own (18 files).
 
-Whole sign-off run
-------------------
+Whole sign-off runs
+-------------------
 
-``signoff run signoff/sadr_eq.toml --record -j 8`` on ``10_eco2.odb`` and
-``10_eco2.gds``, every group and mode, with the pending list of commit e6a5721
-(the size row alone). It ran beside run 07's own sign-off run, and after 88
-minutes the kernel's out-of-memory killer stopped it (the sign-off process held
-8.9 GB; the machine has 47 GB and two sign-off runs with their DRC decks were
-running). The checks that had finished by then had printed::
+First attempt (session of commit 614a415). ``signoff run signoff/sadr_eq.toml
+--record -j 8`` on ``10_eco2.odb`` and ``10_eco2.gds``, every group and mode,
+with the pending list of commit e6a5721 (the size row alone). It ran beside
+run 07's own sign-off run, and after 88 minutes the kernel's out-of-memory
+killer stopped it (the sign-off process held 8.9 GB; the machine has 47 GB and
+two sign-off runs with their DRC decks were running). Every check that had
+finished had passed except size; DRC and the goals check had not finished, and
+no verdict or ``--record`` figures were written.
 
-    PASS  lock, design, structure, bench (16 of 16), placement, coverage,
-          antenna, equiv, crossings, grid, parasitics, corners, exceptions,
-          clocks (24 of 24), constrained, sdc, macros, routing, gatesim
-          (24 of 24), power, rtl, lvs (12 of 12), ir, mutants
+Second run, complete. The same command on the same files, with the same
+pending list, from the commit that landed run 06's record (614a415), and no
+other sign-off run on the machine (124 minutes; the DRC decks took 7,443 s).
+It ends::
+
+    SIGNOFF OPEN sadr_eq (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  lock, design, structure, bench (16 of 16), crossings, equiv,
+          placement, antenna, grid, coverage, parasitics, corners,
+          constrained, exceptions, sdc, macros, gatesim (24 of 24), power,
+          routing, rtl, ir, lvs (12 of 12), mutants, goals (5 of 5)
     PASS  electrical   28 of 28 items passed
     PASS  slack        60 of 60 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+          pass deck: ran 862 KLayout rules
     OPEN  size         1 of 2 items passed
           cells: 1.1319e+05 cells (at most 96000), buffers and ties aside; 64000 planned
 
-DRC and the goals check had not finished, and no verdict, report or
-``--record`` figures were written: ``runs/signoff.csv`` still holds run 05's.
-A run of ``signoff run --only drc`` on the same GDS was started after it; it
-had not finished when this record was written, and nothing is claimed for it.
-The trial-4 run of ``--only electrical,slack,clocks`` (above) gave the
-sign-off command's own slack figures for that trial: setup +0.084 ns, hold
-+0.030 ns.
+Its figures, written by ``--record`` to ``runs/signoff.csv``: setup slack
++0.091 ns (``func``, slow corner), hold slack +0.030 ns (``func``, fast
+corner), 0 DRC violations, 0 router violations, 40.84 mW on the workload at
+the typical corner, static IR drop 0.063% (0.76 mV), wire length 5,532,950 um,
+cell area 1,753,370 um2. Its clocks check gives port register skew 0.281 ns
+(slow), 0.176 ns (typical) and 0.125 ns (fast) for the core clock against
+0.5 ns, and worst clock slew 89 ps against 150 ps; the goals check gives 1,600
+cycles of latency for every burst and a burst period of 24,654 ns. Its routing
+check notes that nets with a non-default rule were held to the LEF's spacing,
+not to the rule's: it confirms that the 120 respaced SRAM nets meet the LEF's
+spacing, not that they got the doubled spacing asked for.
 
 Against run 05, the second round cleared the setup endpoint, the SRAM output
 over its capacitance limit, the seven slew misses and the unbuffered ports;
 clock insertion, skew, utilization and hold stayed where they were. What is
-left open is the cell count, and the DRC of this GDS.
+left open is the cell count, an RTL matter (its pending row).

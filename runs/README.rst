@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the figures of
-the last whole sign-off run that ended (run 05), written by ``signoff run --record``; run 06's was
-stopped before its end, and its figures here are our extraction's. Slack at the slow corner in ns; hold
+the last whole sign-off run that ended (run 06's second, complete run), written by
+``signoff run --record``. Slack at the slow corner in ns; hold
 at the fast corner; overflow from global routing; DRC from the sign-off deck.
 
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
@@ -14,6 +14,6 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 03   0d3a405     global route     -0.51    --        0.072   0 first   --     --                 03_clock_tree_and_global_route
 04   f2bb163     GDS, sign-off    -0.045   -0.062    -0.034  0         clean  2,358,615 (61%)    04_first_full_pass
 05   b0b5145     ECO, sign-off    -0.025   -0.025    0.034   0         clean  2,360,346 (61%)    05_eco
-06   e6a5721     ECO 2, sign-off  0.091    0.000     0.030   0         --     2,360,910 (61%)    06_eco2
+06   e6a5721     ECO 2, sign-off  0.091    0.000     0.030   0         clean  2,360,910 (61%)    06_eco2
 07   6e9f6fd     rebuild, ECO     0.033    0.000     0.034   0         --     2,360,513 (61%)    07_clean_rebuild
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

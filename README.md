@@ -18,45 +18,42 @@ east, logic in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-The design is **not signed off**. Run 04 took the frozen RTL from a clean
-build folder to a routed GDS; run 05 is the first ECO round (`make eco`) on
-that routed database and run 06 the second (`make eco2`), and one whole
-`signoff run` was started on run 06's GDS in every mode. The kernel's
-out-of-memory killer stopped it after 88 minutes, with every check but DRC and
-goals finished: all passed but size, whose miss stands in `signoff/pending`
-with its figure (113,190 logic cells against 96,000). Setup, hold, slew,
-capacitance and port buffers, open after run 05, passed. The DRC of run 06's
-GDS has not finished (run 05's GDS passed it), so run 06 has no verdict and
-`runs/signoff.csv` still holds run 05's figures. `make signoff` from a clean checkout (run 07, of
-commit 6e9f6fd, whose final stage was the first ECO round) built everything
-from an empty build folder through GDS and the hand-off views and started the
-sign-off command, whose run had not finished when this was written; it has not
-been run with the second ECO round. Its clock tree stage is not exactly
-repeatable (see the run record), so a rebuild gives a layout of its own rather
-than run 06's. The table gives each target of the
+The design is **not signed off**: the whole `signoff run` on the final stage
+ends `SIGNOFF OPEN`, with 28 checks passed and one open, size (113,190 logic
+cells against 96,000, an RTL matter, listed in `signoff/pending`). Run 04 took
+the frozen RTL from a clean build folder to a routed GDS; run 05 is the first
+ECO round (`make eco`) on that routed database and run 06 the second (`make
+eco2`). The whole sign-off run on run 06's GDS, in every mode, passed DRC,
+LVS, setup (+0.091 ns), hold (+0.030 ns), slew, capacitance, port buffers,
+clocks, IR drop and the goals; its figures are in `runs/signoff.csv`.
+`make signoff` from a clean checkout (run 07, of commit 6e9f6fd, whose final
+stage was the first ECO round) built everything from an empty build folder
+through GDS and the hand-off views and started the sign-off command. Its clock
+tree stage is not exactly repeatable (see the run record), so a rebuild gives
+a layout of its own rather than run 06's. The table gives each target of the
 requirements against the latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench and gatesim, run 05 sign-off (run 06: bench and gatesim passed) |
-| burst period, back to back | at most 25,000 ns | 24,654 ns | bench workload, run 04 |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 06 sign-off |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 06 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | met: sign-off slack check passed (60 of 60 items); our extraction +0.091 ns | run 06 |
-| hold, every corner | >= 0 | met: sign-off slack check passed; our extraction, fast corner, +0.030 ns | run 06 |
+| core clock, slow corner with OCV | 8.547 ns | met: +0.091 ns, sign-off slack check passed (60 of 60 items) | run 06 sign-off |
+| hold, every corner | >= 0 | met: +0.030 ns at the fast corner, sign-off slack check passed | run 06 sign-off |
 | scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `10_eco2.odb`) | run 06 |
 | no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on `10_eco2.v`) | run 06 |
 | starting utilization | 52% | 52% at the floorplan; 54.1% of the core outside the macros after both ECO rounds, without fill | run 06, `make measure-layout` |
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | core clock 0.333 ns (slow), 0.157 ns (fast) against 0.855 ns | run 06, `make measure-layout` |
+| skew at port registers | sign-off window | core clock 0.333 ns (slow), 0.157 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.281 ns (slow), 0.125 ns (fast) against 0.5 ns | run 06 |
 | clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed | run 06 sign-off |
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6 | run 04, open |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 05 sign-off (run 06: passed) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 05 sign-off (run 06: passed) |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 06 sign-off |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 06 sign-off |
 | routing, antennas | clean | 0 router violations, 0 antenna violations; sign-off routing and antenna checks passed | run 06 |
-| static IR drop | 3% per rail | 0.06% VDD, 0.05% VSS, fed over every TopMetal1 strap (block pins) | run 05 sign-off (run 06: passed) |
+| static IR drop | 3% per rail | 0.063% VDD (0.76 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 06 sign-off |
 | LVS | clean | 12 of 12 items passed | run 06 sign-off |
-| DRC | clean, no waiver | passed, 3 of 3 items (density not checked by the deck) | run 05 sign-off; run 06 GDS not finished |
+| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 06 sign-off |
 
 ## Documents
 
