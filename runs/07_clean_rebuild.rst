@@ -70,8 +70,9 @@ failure: the run cannot end better than ``SIGNOFF FAIL``. Its electrical misses
 are of the kind that the second ECO round (run 06) mends: an SRAM output and a
 cell output just over their capacitance limits on nets moved by the reroute,
 and unbuffered ports. The run's DRC, LVS and later checks and the project's own
-checks had not finished when the session's work was landed; nothing further is
-claimed for them.
+checks had not finished when the session's work was landed; the ``make`` was
+stopped (``Killed``) at the end of that session, and nothing further is claimed
+for them. Run 08 continues this build folder with the second ECO round.
 
 What this run shows, and what it does not
 -----------------------------------------
@@ -81,3 +82,27 @@ every stage, both the GDS and the hand-off views, and reaches the sign-off
 command without a manual step. It does not show that a rebuild reproduces the
 layout of runs 04 to 06, since the clock tree stage is not exactly repeatable,
 and it was not made with the second ECO round, which came after that commit.
+
+The clock tree stage's order of macros
+--------------------------------------
+
+Later, the clock tree stage alone was run nine times from this run's
+``5_stitch.odb``, at 4 threads, each in a fresh folder and process, four times
+with the committed ``flow/cts.tcl`` of this commit and five times with the
+macros taken in the order of their instance names (commit after run 06's
+sign-off)::
+
+    script          6_cts.odb (md5)                    macro order   mirrored
+    handle order    fa591dd54cc242e7ac0d06ead97bedd0   A             49,584
+    handle order    b5df46f76e021d0ea2010d9eab16a7b4   A             49,583   (3 runs)
+    name order      1ea9526f5c3f38e4ad87cbe4091283b9   by name       49,583   (5 runs)
+
+In these four runs the handle order happened to be the same each time (order
+A, not the order of run 04's log), and one of the four still differed: its
+final ``optimize_mirroring`` mirrored one cell more. So there are two sources
+of difference. The order of macros, which differed between runs 04 and 07, is
+removed by taking them by name, and the script now does so. The mirroring
+difference was seen once in nine runs, with the old order; it was not seen in
+the five runs by name, which is too few to say that it is gone, and its cause
+inside the placer was not found. No run from the clock tree on has been made
+with the order by name; the final stage of run 06 was built with the old order.
