@@ -76,9 +76,7 @@ foreach net [$block getNets] {
 
 set micron [$block getDbUnitsPerMicron]
 set index 0
-# by instance name, so that the order (and the buffers it names) is the same in every run
-foreach name [lsort -unique [lmap entry $macro_clocks {[[lindex $entry 0] getInst] getName}]] {
-  set macro [$block findInst $name]
+foreach macro [lsort -unique [lmap entry $macro_clocks {[lindex $entry 0] getInst}]] {
   lassign [[$macro findITerm A_CLK] getAvgXY] found x y
   set best ""
   set best_distance 1e12

@@ -88,9 +88,10 @@ The clock tree stage's order of macros
 
 Later, the clock tree stage alone was run nine times from this run's
 ``5_stitch.odb``, at 4 threads, each in a fresh folder and process, four times
-with the committed ``flow/cts.tcl`` of this commit and five times with the
-macros taken in the order of their instance names (commit after run 06's
-sign-off)::
+with the committed ``flow/cts.tcl`` and five times with a trial copy that
+takes the macros in the order of their instance names (the loop over
+``lsort -unique`` of instance handles replaced by one over their names, each
+found again by ``findInst``)::
 
     script          6_cts.odb (md5)                    macro order   mirrored
     handle order    fa591dd54cc242e7ac0d06ead97bedd0   A             49,584
@@ -100,9 +101,11 @@ sign-off)::
 In these four runs the handle order happened to be the same each time (order
 A, not the order of run 04's log), and one of the four still differed: its
 final ``optimize_mirroring`` mirrored one cell more. So there are two sources
-of difference. The order of macros, which differed between runs 04 and 07, is
-removed by taking them by name, and the script now does so. The mirroring
-difference was seen once in nine runs, with the old order; it was not seen in
-the five runs by name, which is too few to say that it is gone, and its cause
-inside the placer was not found. No run from the clock tree on has been made
-with the order by name; the final stage of run 06 was built with the old order.
+of difference. The order of macros, which differed between runs 04 and 07,
+would be removed by taking them by name. The mirroring difference was seen
+once in nine runs, with the old order; it was not seen in the five runs by
+name, which is too few to say that it is gone, and its cause inside the placer
+was not found. The committed script keeps the old order: every run from the
+clock tree on (runs 04 to 08) was made with it, and the change by name is left
+for the next run that rebuilds from the clock tree, together with more runs of
+the stage to find the mirroring difference.
