@@ -26,11 +26,17 @@ ECO round (`make eco`) on that routed database and run 06 the second (`make
 eco2`). The whole sign-off run on run 06's GDS, in every mode, passed DRC,
 LVS, setup (+0.091 ns), hold (+0.030 ns), slew, capacitance, port buffers,
 clocks, IR drop and the goals; its figures are in `runs/signoff.csv`.
-`make signoff` from a clean checkout (run 07, of commit 6e9f6fd, whose final
-stage was the first ECO round) built everything from an empty build folder
-through GDS and the hand-off views and started the sign-off command. Its clock
-tree stage is not exactly repeatable (see the run record), so a rebuild gives
-a layout of its own rather than run 06's. The table gives each target of the
+These figures are of run 06's layout (commit e6a5721's second ECO round on
+run 04's and 05's databases), judged by the sign-off command at commit 614a415.
+`make signoff` from a clean checkout and an empty build folder (run 07, commit
+6e9f6fd) built every stage to the first ECO round, GDS and the hand-off views;
+the same clone and build folder, checked out at commit 614a415 (run 08),
+added the second ECO round and ran the whole sign-off command and the
+project's own checks: `SIGNOFF OPEN` with size alone open, setup +0.096 ns,
+hold +0.033 ns, DRC and LVS clean. One uninterrupted `make signoff` from a
+clean checkout of the final commit has not been run. The clock tree stage is
+not exactly repeatable (run 07's record), so each rebuild gives a layout of its
+own: runs 06 and 08 are two layouts of the same RTL and flow. The table gives each target of the
 requirements against the latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
