@@ -71,15 +71,15 @@ For training sequence code *t* the table holds the least-squares pseudo-inverse
 *P* = (*M*\ :sup:`H` *M*)\ :sup:`-1` *M*\ :sup:`H` of the 18 x 5 regressor matrix,
 scaled by 2^16 and rounded to 16-bit complex values, and the midamble:
 
-===================  ======================================================
-table word           contents
-===================  ======================================================
-64\ *t* + 3\ *n* + *e*  *n* = 0 to 17, *e* = 0 to 2: *P*\[2\ *e*]\[*n*] in bits 63:32,
-                     *P*\[2\ *e* + 1]\[*n*] in bits 31:0 (zero for *e* = 2);
-                     real part in the upper 16 bits of each half
-64\ *t* + 60         midamble symbol *q* in bits 2\ *q* + 1 : 2\ *q*, *q* = 0 to 25
-other words          not read
-===================  ======================================================
+========================  ======================================================
+table word                contents
+========================  ======================================================
+64\ *t* + 3\ *n* + *e*    *n* = 0 to 17, *e* = 0 to 2: *P*\[2\ *e*]\[*n*] in bits 63:32,
+                          *P*\[2\ *e* + 1]\[*n*] in bits 31:0 (zero for *e* = 2);
+                          real part in the upper 16 bits of each half
+64\ *t* + 60              midamble symbol *q* in bits 2\ *q* + 1 : 2\ *q*, *q* = 0 to 25
+other words               not read
+========================  ======================================================
 
 For each hypothesis *tau*, branch *b* and tap *i*:
 
@@ -228,25 +228,25 @@ own datapath before the samples. The header leaves at 1,556 and word *k* at
 Units
 -----
 
-======================  ==========================  ============  ==========================================
-unit                    module                      planned cells  contents
-======================  ==========================  ============  ==========================================
-input stage             ``sadr_input``              1,400         input registers, 8-word crossing FIFO with
-                                                                  Gray pointers, packet split, derotation
-sample buffer           ``sadr_sample_buffer``      500           two 512 x 64 banks, ping-pong, bank-select
-                                                                  mux and data register
-training array          ``sadr_training``           9,000 at L=8  ``LANES`` MAC lanes, reduction, weights
-whitening filter        ``sadr_whitening``          2,600         combining datapath, matched filter
-estimator (two copies)  ``sadr_rsse``               6,500 each    per-survivor metrics, ACS, traceback
-output packer           ``sadr_packer``             1,400         fixed schedule, status queue of 16
-register map            ``sadr_regmap``             1,200         registers, flags, lock, table access
-burst sequencer         ``sadr_sequencer``          300           cycle counter, stage start strobes
-memory BIST             ``sadr_mbist``              1,600         March C- controller
-wrappers                ``sadr_sram_*``,            1,000         macros, local BIST stages, clock gates,
-                        ``sadr_clock_gate``,                      synchronizers
+======================  ==========================  ==============  ==========================================
+unit                    module                      planned cells   contents
+======================  ==========================  ==============  ==========================================
+input stage             ``sadr_input``              1,400           input registers, 8-word crossing FIFO with
+                                                                    Gray pointers, packet split, derotation
+sample buffer           ``sadr_sample_buffer``      500             two 512 x 64 banks, ping-pong, bank-select
+                                                                    mux and data register
+training array          ``sadr_training``           9,000 at L=8    ``LANES`` MAC lanes, reduction, weights
+whitening filter        ``sadr_whitening``          2,600           combining datapath, matched filter
+estimator (two copies)  ``sadr_rsse``               6,500 each      per-survivor metrics, ACS, traceback
+output packer           ``sadr_packer``             1,400           fixed schedule, status queue of 16
+register map            ``sadr_regmap``             1,200           registers, flags, lock, table access
+burst sequencer         ``sadr_sequencer``          300             cycle counter, stage start strobes
+memory BIST             ``sadr_mbist``              1,600           March C- controller
+wrappers                ``sadr_sram_*``,            1,000           macros, local BIST stages, clock gates,
+                        ``sadr_clock_gate``,                        synchronizers
                         ``sadr_sync``
 total                   ``sadr_eq``                 32,000
-======================  ==========================  ============  ==========================================
+======================  ==========================  ==============  ==========================================
 
 ``LANES`` (6 to 12) is set after the first synthesis to bring the count nearest
 32,000. The run record gives the counts per unit.
@@ -254,13 +254,13 @@ total                   ``sadr_eq``                 32,000
 Clocks, resets and modes
 ------------------------
 
-============  ============  =========================================  =======================
-clock         port          period                                     domain
-============  ============  =========================================  =======================
+============  ============  ============================================  =======================
+clock         port          period                                        domain
+============  ============  ============================================  =======================
 core clock    ``core_clk``  8.547 ns (117 MHz, 9 x the 13 MHz reference)  all but the FIFO write side
-sample clock  ``smp_clk``   38.462 ns (26 MHz)                         input registers, FIFO
-                                                                       write side
-============  ============  =========================================  =======================
+sample clock  ``smp_clk``   38.462 ns (26 MHz)                            input registers, FIFO
+                                                                          write side
+============  ============  ============================================  =======================
 
 The clocks are asynchronous. Three signals cross: the FIFO write pointer (Gray
 coded, into the core domain through four stages), the FIFO read pointer (Gray,
@@ -327,44 +327,44 @@ register-to-register path has about 7.6 ns for clock-to-output, logic and setup.
 Floorplan
 ---------
 
-=====================  ===========  =============  ==========
-macro                  kit shape    size (um)      count
-=====================  ===========  =============  ==========
+=====================  ===========  ===============  ==========
+macro                  kit shape    size (um)        count
+=====================  ===========  ===============  ==========
 sample banks, table    512 x 64     784.48 x 191.34  3
 whitening buffers      256 x 16     236.80 x 118.78  2
 survivor memories      64 x 64      784.48 x 64.36   2
-=====================  ===========  =============  ==========
+=====================  ===========  ===============  ==========
 
 The macros cover 0.608 mm2. The outline follows from the synthesized area at 52%
 starting utilization (cells and macros of the netlist over the core), at 2:1
 with the long side east-west. It is fixed at RTL freeze:
 
 ========================================  ==========================
-synthesized cells (with scan flops)        1.392 mm2
-macros                                     0.608 mm2
-core at 52%                                2,773.92 x 1,387.26 um
-die (10.08 um and 11.34 um margins)        2,794.08 x 1,409.94 um
+synthesized cells (with scan flops)       1.392 mm2
+macros                                    0.608 mm2
+core at 52%                               2,773.92 x 1,387.26 um
+die (10.08 um and 11.34 um margins)       2,794.08 x 1,409.94 um
 ========================================  ==========================
 
 The figures are those of the floorplan stage at ``LANES`` = 6 (run 04 in the run
 record), on the RTL frozen for the first full pass.
 
-===================  ===================================================  ===========
-block                place                                                orientation
-===================  ===================================================  ===========
-``u_sample_bank0``   north-west corner, against the north edge            pins south
-``u_sample_bank1``   below bank 0, 80 um channel between the pin edges    pins north
-``u_coef_table``     south-west corner, against the south edge            pins north
-input, register map  west band between bank 1 and the table
-training array       west band and the middle, east of the banks
-``u_white_left``     north edge, against the halo of ``u_survivor_left``
-``u_white_right``    south edge, against the halo of ``u_survivor_right``
-whitening filter     middle, between the two 256 x 16 buffers
-``u_survivor_left``  north-east corner
+======================================  ====================================================  ===========
+block                                   place                                                 orientation
+======================================  ====================================================  ===========
+``u_sample_bank0``                      north-west corner, against the north edge             pins south
+``u_sample_bank1``                      below bank 0, 80 um channel between the pin edges     pins north
+``u_coef_table``                        south-west corner, against the south edge             pins north
+input, register map                     west band between bank 1 and the table
+training array                          west band and the middle, east of the banks
+``u_white_left``                        north edge, against the halo of ``u_survivor_left``
+``u_white_right``                       south edge, against the halo of ``u_survivor_right``
+whitening filter                        middle, between the two 256 x 16 buffers
+``u_survivor_left``                     north-east corner
 ``u_survivor_right`` south-east corner
-estimators           below and above their survivor memories
-output packer        east middle, beside the east pins
-===================  ===================================================  ===========
+estimators                              below and above their survivor memories
+output packer                           east middle, beside the east pins
+======================================  ====================================================  ===========
 
 Data flows west to east through the middle band, and no signal has to cross a
 512 x 64 strip, since the sample read leaves the bank channel at its east end and
@@ -384,3 +384,7 @@ static IR drop is at most 3% per rail.
 The synthesized design is larger than the unit table: 113,243 cells at
 ``LANES`` = 6 (run 02 in the run record), 2,221,000 um2 of cells after
 placement, and a core of 2,773.9 x 1,387.3 um at 52% starting utilization.
+Synthesis keeps every module as a level of hierarchy. Dissolving the modules
+inside the units saves up to 19,000 cells, but it lets synthesis share the
+estimator's parallel subtracts and fold the multipliers' carry-select adders,
+and the clock is then missed by about 0.55 ns at global route (run 09).

@@ -19,17 +19,17 @@ Placement::
     tns max -0.008
     Design area 2220518 um^2 58% utilization.
 
-==============================  ==========  ==========
-figure                          run 01      run 02
-==============================  ==========  ==========
-WNS (ns)                        -1.637      -0.008
-TNS (ns)                        -317.1      -0.008
-synthesized cells               97,326      113,243
-of which ABC buffers            5,349       5,895
-scan flops                      9,204       9,072
+==============================  =============  ==========
+figure                          run 01         run 02
+==============================  =============  ==========
+WNS (ns)                        -1.637         -0.008
+TNS (ns)                        -317.1         -0.008
+synthesized cells               97,326         113,243
+of which ABC buffers            5,349          5,895
+scan flops                      9,204          9,072
 core (um)                       2,692 x 1,349  2,774 x 1,387
-cell area after placement       2,183,027   2,220,518
-==============================  ==========  ==========
+cell area after placement       2,183,027      2,220,518
+==============================  =============  ==========
 
 The worst setup endpoints are the product registers of a training lane and a
 per-survivor term register of an estimator, all within 0.01 ns. The loop

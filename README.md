@@ -20,7 +20,12 @@ east, logic in the middle band, TopMetal1 supply straps north-south.
 
 The design is **not signed off**: the whole `signoff run` on the final stage
 ends `SIGNOFF OPEN`, with 28 checks passed and one open, size (113,190 logic
-cells against 96,000, an RTL matter, listed in `signoff/pending`). Run 04 took
+cells against 96,000, listed in `signoff/pending`). Run 09 dissolved the
+modules inside the units in synthesis: 101,250 cells with setup at -0.262 ns at
+global route, and 93,856 cells, under the bar, with setup at -0.555 ns, since
+the estimator's parallel subtracts were then shared. No synthesis setting met
+both, so the flow keeps every module and the size item needs fewer cells in the
+RTL. Run 04 took
 the frozen RTL from a clean build folder to a routed GDS; run 05 is the first
 ECO round (`make eco`) on that routed database and run 06 the second (`make
 eco2`). The whole sign-off run on run 06's GDS, in every mode, passed DRC,
@@ -52,7 +57,7 @@ requirements against the latest measured figure and the run behind it.
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
 | skew at port registers | sign-off window | core clock 0.333 ns (slow), 0.157 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.281 ns (slow), 0.125 ns (fast) against 0.5 ns | run 06 |
 | clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed | run 06 sign-off |
-| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6 | run 04, open |
+| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6; 93,856 with the units' inner modules dissolved, at -0.555 ns setup at global route | run 04, open; run 09 |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
 | coverage | 90% of lines and branches | 100% and 100% | CI, run 06 sign-off |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 06 sign-off |
