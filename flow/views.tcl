@@ -10,12 +10,20 @@ if {$view in {slow typ fast}} {
   }
   read_db $database
   read_spef $views/sadr_eq_$view.spef
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
 
   # The chip's drivers and loads replace the constraints' own, which would otherwise be counted into every arc.
-  set_drive 0 [all_inputs]
+  # The timer has no command that removes a driving cell, and set_drive does not override one, so the
+  # constraints are read from a copy without their set_driving_cell lines.
+  set source [open $::env(SDC_FILE)]
+  set text [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
+  close $source
+  set copy [open $views/sadr_eq_${view}_view.sdc w]
+  puts -nonewline $copy $text
+  close $copy
+  set ::clock_tree_built 1
+  read_sdc $views/sadr_eq_${view}_view.sdc
+  file delete $views/sadr_eq_${view}_view.sdc
+  set_propagated_clock [all_clocks]
   set_load 0 [all_outputs]
   write_timing_model -library_name sadr_eq_$view -cell_name sadr_eq $views/sadr_eq_$view.lib
   report_checks -path_delay min_max -format end -group_path_count 3 > $views/sadr_eq_$view.timing.txt
