@@ -18,5 +18,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 07   6e9f6fd     rebuild, ECO     0.033    0.000     0.034   0         --     2,360,513 (61%)    07_clean_rebuild
 08   614a415     rebuild, ECO 2   0.096    0.000     0.033   0         clean  2,361,232 (61%)    08_rebuild_eco2
 09   06dd4b8     global route     -0.262   -11.85    -0.064  0         --     2,281,708 (62%)    09_synthesis_hierarchy
-10   06dd4b8     timing views     --       --        --      --        --     --                 10_timing_views
+10   38b8c14     timing views     --       --        --      --        --     --                 10_timing_views
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
