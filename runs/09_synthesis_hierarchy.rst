@@ -10,8 +10,10 @@ timing, to find whether a synthesis setting alone can bring the count under the
 bar.
 
 Each attempt is commit 06dd4b8 in a scratch work tree and build folder, with
-only ``flow/config.mk`` changed, built with ``make check-place`` and then
-``make build/flow/results/7_grt.odb`` at ``NUM_CORES=4`` (attempt C2 at 3).
+only ``flow/config.mk`` changed. Attempts B and C ran ``make check-place
+check-floorplan`` and then ``make build/flow/results/7_grt.odb`` at
+``NUM_CORES=4``, C2 ran ``make check-place`` at 3, D the first two targets at 4,
+and A only the flow's synthesis target in a folder of its own.
 Where modules were dissolved, ``SYNTH_CANONICALIZE_TCL`` named a Yosys script
 that sets ``keep_hierarchy`` on the modules that stay, and
 ``SYNTH_MINIMUM_KEEP_SIZE = 100000000`` kept the flow's own ``keep_hierarchy``

@@ -106,7 +106,7 @@ failed.
 | `make stitch cts route finish` | back-end stages (`flow/backend.mk`), a database each, to `build/flow/results/8_final.gds` |
 | `make eco` | the first ECO round on the routed database (`flow/eco.tcl`): splits clock roots over the fanout limit, buffers slow register clock pins, slew and capacitance misses, then setup and hold repair on the finishing stage's extracted parasitics, reroute, fill, extraction and GDS (`build/flow/results/9_eco.gds`) |
 | `make eco2` | the second ECO round (`flow/eco2.tcl`) on the first round's database and extraction: a buffer at each port that meets logic, buffers for cell pins within 8% of a slew or capacitance limit, twice the spacing for SRAM pin nets from 70% of a limit, setup and hold repair, diodes for SRAM pin nets left with none, reroute, fill, extraction and GDS (`build/flow/results/10_eco2.gds`, the final stage) |
-| `make views` | abstract, netlist, parasitics, pin order and a timing model per corner, each corner in a session of its own |
+| `make views` | abstract, netlist, parasitics, pin order and a timing model per corner, each corner in a session of its own and without the constraints' driving cells (run 10) |
 | `make measure-layout` | utilization, clock insertion delay and skew at port registers on the final layout |
 | `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
 | `make unit` | bit-exact benches of the DSP units against the model |
@@ -114,6 +114,7 @@ failed.
 | `make cases` | regenerates `tests/cases` from the model |
 
 Every stage saves its database under `build/` and is redone when the content of
-its inputs changes. The stages run at `NUM_CORES=8` unless told otherwise; the
-results repeat exactly only at a fixed thread count, and every recorded run
-used 8.
+its inputs changes. The stages run at `NUM_CORES=8` unless told otherwise;
+results can repeat only at a fixed thread count, and even then the clock tree
+stage is not exactly repeatable (run 07's record). Every layout of runs 04 to 08
+was built at 8 threads; run 09's trials used 4 or 3.
