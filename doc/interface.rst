@@ -215,7 +215,8 @@ Resets
 ``core_rst_n`` and ``smp_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Each reset must stay low
 for at least 4 cycles of ``smp_clk``, the slower clock. In ``scan_mode`` both
-synchronizers are bypassed by the reset ports.
+synchronizers are bypassed by the reset ports. A reset clears its domain
+without a clock edge, so a tester may hold a clock while its reset is low.
 
 ============================  ==========================================================
 event                         effect

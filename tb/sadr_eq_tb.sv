@@ -123,6 +123,7 @@ module sadr_eq_tb;
   real half_smp_ns;
   longint unsigned rng_state;
   bit clocks_ready = 1'b0;
+  bit core_clock_held = 1'b0;
   longint smp_stretch_fs = 0;
   real watchdog_ns = 4.0e6;
   int errors = 0;
@@ -281,11 +282,11 @@ module sadr_eq_tb;
     end
   endtask
 
-  // clocks
+  // clocks, a held core clock skips its rising edges and keeps its phase
   initial begin
     wait (clocks_ready);
     forever begin
-      #(half_core_ns) core_clk = 1'b1;
+      #(half_core_ns) core_clk = !core_clock_held;
       #(half_core_ns) core_clk = 1'b0;
     end
   end
@@ -2349,6 +2350,27 @@ module sadr_eq_tb;
       drain_answers();
       core_cycles(IRQ_LAG + 2);
     end
+
+    // a read in the first FIFO word
+    first.delete();
+    first.push_back(read_expect_word(A_ID, ID_VALUE));
+    reset_pulse(1'b1, 1'b0, min_reset_ns(), 1'b1, first);
+    drain_answers();
+    core_cycles(IRQ_LAG + 2);
+
+    // The core clock is held from before a core reset until after its release,
+    // so only the reset itself can clear the synchronized write pointer. The
+    // read that was answered must not be read again.
+    @(negedge core_clk);
+    core_clock_held = 1'b1;
+    reset_pulse(1'b1, 1'b0, min_reset_ns() + real'(random_range(0, 38461)) / 1000.0, 1'b0, no_words);
+    @(posedge smp_clk);
+    core_clock_held = 1'b0;
+    core_cycles(2 * ANSWER_WAIT);
+    send_idle(SETTLE_SMP_CYCLES);
+    cfg_read_expect(A_ERROR, 32'h0);
+    cfg_read_expect(A_ID, ID_VALUE);
+    drain_answers();
 
     // back to functional mode, where the first two words are dropped again
     first.delete();

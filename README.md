@@ -60,7 +60,7 @@ requirements against the latest measured figure and the run behind it.
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6; 93,856 with the units' inner modules dissolved, at -0.555 ns setup at global route | run 04, open; run 09 |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
 | coverage | 90% of lines and branches | 100% and 100% | CI, run 06 sign-off |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | CI, run 06 sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; each survivor answered by a test or an argument, four control survivors not yet taken up | CI, run 12 |
 | routing, antennas | clean | 0 router violations, 0 antenna violations; sign-off routing and antenna checks passed | run 06 |
 | static IR drop | 3% per rail | 0.063% VDD (0.76 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 06 sign-off |
 | LVS | clean | 12 of 12 items passed | run 06 sign-off |
