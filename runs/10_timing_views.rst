@@ -41,6 +41,6 @@ them would have seen the block's outputs change later, and its hold at the
 block's outputs better, than they are. The block's own sign-off is not
 affected: it times the layout with the constraints as written.
 
-Not run: the typical view, and ``make views`` as a whole with the fixed
-script; the views in the build folders of runs 06 and 08 are the old ones until
-``make views`` or ``make signoff`` runs again.
+Here the typical view was not written. Run 11 then ran ``make views`` as a
+whole with the fixed script on the layout of runs 07 and 08. The views in run
+06's build folder are still the old ones.

@@ -83,6 +83,9 @@ commit d4d0a1d with the bench change)::
 
     PASS  gatesim      24 of 24 items passed, 584 s
 
+CI on a clean clone of commit 3fe0adb, which holds the change, passed its 12
+steps, and its mutant run gave the same 27 of 30 and 15 of 20.
+
 Left for later. Four control survivors were not taken up: 106 (``~bist_hold``
 stuck at 1 at ``u_survivor_left``'s macro), 107 (``running && read_item >=
 SAMPLE_FIRST`` stuck at 1 in the whitening filter's ``reading``), 109

@@ -19,5 +19,6 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 08   614a415     rebuild, ECO 2   0.096    0.000     0.033   0         clean  2,361,232 (61%)    08_rebuild_eco2
 09   06dd4b8     global route     -0.262   -11.85    -0.064  0         --     2,281,708 (62%)    09_synthesis_hierarchy
 10   38b8c14     timing views     --       --        --      --        --     --                 10_timing_views
-12   d4d0a1d     bench, mutants   --       --        --      --        --     --                 12_mutant_survivors
+11   346a8b2     sign-off, views  0.096    0.000     0.033   0         clean  2,361,232 (61%)    11_signoff_views_fix
+12   3fe0adb     bench, mutants   --       --        --      --        --     --                 12_mutant_survivors
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -38,8 +38,11 @@ run 04's and 05's databases), judged by the sign-off command at commit 614a415.
 the same clone and build folder, checked out at commit 614a415 (run 08),
 added the second ECO round and ran the whole sign-off command and the
 project's own checks: `SIGNOFF OPEN` with size alone open, setup +0.096 ns,
-hold +0.033 ns, DRC and LVS clean. One uninterrupted `make signoff` from a
-clean checkout of the final commit has not been run. The clock tree stage is
+hold +0.033 ns, DRC and LVS clean. Run 11 ran `make signoff` again in that
+build folder at commit 346a8b2, which writes the timing views without the
+constraints' driving cells (run 10): the same verdict, with 29 checks passed
+and size open. One uninterrupted `make signoff` from a clean checkout of the
+final commit has not been run. The clock tree stage is
 not exactly repeatable (run 07's record), so each rebuild gives a layout of its
 own: runs 06 and 08 are two layouts of the same RTL and flow. The table gives each target of the
 requirements against the latest measured figure and the run behind it.
