@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the figures of
-the last whole sign-off run that ended (run 06's second, complete run), written by
-``signoff run --record``. Slack at the slow corner in ns; hold
+run 06's second, complete sign-off run, written by ``signoff run --record``;
+the later whole runs of ``make signoff`` (runs 08 and 11) do not record. Slack at the slow corner in ns; hold
 at the fast corner; overflow from global routing; DRC from the sign-off deck.
 
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
