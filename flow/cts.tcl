@@ -76,7 +76,9 @@ foreach net [$block getNets] {
 
 set micron [$block getDbUnitsPerMicron]
 set index 0
-foreach macro [lsort -unique [lmap entry $macro_clocks {[lindex $entry 0] getInst}]] {
+# by instance name, since object handles are addresses and change from run to run
+foreach name [lsort -unique [lmap entry $macro_clocks {[[lindex $entry 0] getInst] getName}]] {
+  set macro [$block findInst $name]
   lassign [[$macro findITerm A_CLK] getAvgXY] found x y
   set best ""
   set best_distance 1e12
