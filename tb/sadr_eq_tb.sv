@@ -1326,7 +1326,12 @@ module sadr_eq_tb;
     return RESET_SMP_CYCLES * SMP_PERIOD_NS;
   endfunction
 
+  // Both resets are released for three sample edges before the first one, so
+  // that every synchronized reset rises and then falls with its port. One that
+  // starts low gets no falling edge, and the simulator then leaves a register
+  // behind a stopped clock gate at its start value, which silicon would clear.
   task automatic power_up();
+    repeat (3) @(posedge smp_clk);
     reset(1'b1, 1'b1);
     for (int i = 0; i < 512; i++) begin
       table_known[i] = 1'b0;
