@@ -21,4 +21,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 10   38b8c14     timing views     --       --        --      --        --     --                 10_timing_views
 11   346a8b2     sign-off, views  0.096    0.000     0.033   0         clean  2,361,232 (61%)    11_signoff_views_fix
 12   3fe0adb     bench, mutants   --       --        --      --        --     --                 12_mutant_survivors
+14   5feb72c     bench, mutants   --       --        --      --        --     --                 14_random_start
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
