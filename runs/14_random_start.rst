@@ -31,8 +31,10 @@ asynchronous reset only on that edge or on the register's own clock edge. The
 memory test controller sits behind a clock gate that is off while it is idle,
 so ``bist_done`` kept its start value through the reset. In silicon the low
 level clears the register, so this is a property of the simulation, not of the
-design. The sign-off's gate-level runs start from random states too and passed,
-because the kit's flip-flop models apply the reset as a level.
+design. The sign-off's gate-level runs, which start from three random states and from
+all ones, passed before the change too (run 12); whether their cell models,
+which the sign-off command builds from Liberty, apply the reset as a level was
+not checked.
 
 The bench now lets the clocks run for three sample edges with both resets
 released before the first reset of every run, so that every synchronized reset

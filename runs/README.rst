@@ -21,5 +21,6 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 10   38b8c14     timing views     --       --        --      --        --     --                 10_timing_views
 11   346a8b2     sign-off, views  0.096    0.000     0.033   0         clean  2,361,232 (61%)    11_signoff_views_fix
 12   3fe0adb     bench, mutants   --       --        --      --        --     --                 12_mutant_survivors
+13   8f303f0     rebuild, ECO 2   0.103    0.000     0.030   0         --     2,360,611 (61%)    13_clean_rebuild_by_name
 14   5feb72c     bench, mutants   --       --        --      --        --     --                 14_random_start
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -41,11 +41,15 @@ project's own checks: `SIGNOFF OPEN` with size alone open, setup +0.096 ns,
 hold +0.033 ns, DRC and LVS clean. Run 11 ran `make signoff` again in that
 build folder at commit 346a8b2, which writes the timing views without the
 constraints' driving cells (run 10): the same verdict, with 29 checks passed
-and size open. One uninterrupted `make signoff` from a clean checkout of the
-final commit has not been run. The clock tree stage is
-not exactly repeatable (run 07's record), so each rebuild gives a layout of its
-own: runs 06 and 08 are two layouts of the same RTL and flow. The table gives each target of the
-requirements against the latest measured figure and the run behind it.
+and size open. Run 13 started `make signoff` once from a clean checkout of
+commit 8f303f0, which takes the SRAM clock pins in order of instance name:
+every stage to the second ECO round and GDS ran without a stop (setup +0.103
+ns, hold +0.030 ns in our extraction), and its views and sign-off verdict are
+not yet recorded. The clock tree stage is still not exactly repeatable (runs 07
+and 13), so each rebuild can give a layout of its own: runs 06 and 08 are two
+layouts of the same RTL and flow, and run 13 a third. The table gives each
+target of the requirements against the latest measured figure and the run
+behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
@@ -63,7 +67,7 @@ requirements against the latest measured figure and the run behind it.
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6; 93,856 with the units' inner modules dissolved, at -0.555 ns setup at global route | run 04, open; run 09 |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
 | coverage | 90% of lines and branches | 100% and 100% | CI, run 06 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; each survivor answered by a test or an argument, four control survivors not yet taken up | CI, run 12 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; survivors answered by an argument (15, 20, 32, 103, 107, 109) or by the SRAM rule checker of `make bench`, which the sign-off bench cannot hold (106); 113 found by no test | CI, runs 12 and 14 |
 | routing, antennas | clean | 0 router violations, 0 antenna violations; sign-off routing and antenna checks passed | run 06 |
 | static IR drop | 3% per rail | 0.063% VDD (0.76 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 06 sign-off |
 | LVS | clean | 12 of 12 items passed | run 06 sign-off |
@@ -119,5 +123,7 @@ failed.
 Every stage saves its database under `build/` and is redone when the content of
 its inputs changes. The stages run at `NUM_CORES=8` unless told otherwise;
 results can repeat only at a fixed thread count, and even then the clock tree
-stage is not exactly repeatable (run 07's record). Every layout of runs 04 to 08
+stage is not exactly repeatable. Its SRAM clock pins are now taken in order of
+instance name, but the mirroring step after legalization still differs now and
+then (runs 07 and 13). Every layout of runs 04 to 08 and 13
 was built at 8 threads; run 09's trials used 4 or 3.
