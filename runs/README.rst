@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the figures of
-run 06's second, complete sign-off run, written by ``signoff run --record``;
-the later whole runs of ``make signoff`` (runs 08 and 11) do not record. Slack at the slow corner in ns; hold
+run 13's layout, written by ``signoff run --record`` on run 13's build folder
+at commit 1d3f34e; ``make signoff`` itself does not record. Slack at the slow corner in ns; hold
 at the fast corner; overflow from global routing; DRC from the sign-off deck.
 
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
@@ -21,6 +21,6 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 10   38b8c14     timing views     --       --        --      --        --     --                 10_timing_views
 11   346a8b2     sign-off, views  0.096    0.000     0.033   0         clean  2,361,232 (61%)    11_signoff_views_fix
 12   3fe0adb     bench, mutants   --       --        --      --        --     --                 12_mutant_survivors
-13   8f303f0     rebuild, ECO 2   0.103    0.000     0.030   0         --     2,360,611 (61%)    13_clean_rebuild_by_name
+13   8f303f0     clean, sign-off  0.103    0.000     0.030   0         clean  2,360,611 (61%)    13_clean_rebuild_by_name
 14   5feb72c     bench, mutants   --       --        --      --        --     --                 14_random_start
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -11,67 +11,61 @@ with seven single-port SRAM macros of the current SRAM release.
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of run 06 (`runs/06_eco2.rst`), the second ECO round on
-run 05's routed database: sample banks and coefficient table on the west edge,
-whitening buffers and survivor memories on the north and south edges to the
-east, logic in the middle band, TopMetal1 supply straps north-south.
+The routed layout of run 13 (`runs/13_clean_rebuild_by_name.rst`) after the
+second ECO round, as the flow draws it (`flow/backend.tcl`): sample banks and
+coefficient table on the west edge, whitening buffers and survivor memories on
+the north and south edges to the east, logic in the middle band, TopMetal1
+supply straps north-south.
 
 ## Status
 
-The design is **not signed off**: the whole `signoff run` on the final stage
-ends `SIGNOFF OPEN`, with 28 checks passed and one open, size (113,190 logic
-cells against 96,000, listed in `signoff/pending`). Run 09 dissolved the
-modules inside the units in synthesis: 101,250 cells with setup at -0.262 ns at
-global route, and 93,856 cells, under the bar, with setup at -0.555 ns, since
-the estimator's parallel subtracts were then shared. No synthesis setting met
-both, so the flow keeps every module and the size item needs fewer cells in the
-RTL. Run 04 took
-the frozen RTL from a clean build folder to a routed GDS; run 05 is the first
-ECO round (`make eco`) on that routed database and run 06 the second (`make
-eco2`). The whole sign-off run on run 06's GDS, in every mode, passed DRC,
-LVS, setup (+0.091 ns), hold (+0.030 ns), slew, capacitance, port buffers,
-clocks, IR drop and the goals; its figures are in `runs/signoff.csv`.
-These figures are of run 06's layout (commit e6a5721's second ECO round on
-run 04's and 05's databases), judged by the sign-off command at commit 614a415.
-`make signoff` from a clean checkout and an empty build folder (run 07, commit
-6e9f6fd) built every stage to the first ECO round, GDS and the hand-off views;
-the same clone and build folder, checked out at commit 614a415 (run 08),
-added the second ECO round and ran the whole sign-off command and the
-project's own checks: `SIGNOFF OPEN` with size alone open, setup +0.096 ns,
-hold +0.033 ns, DRC and LVS clean. Run 11 ran `make signoff` again in that
-build folder at commit 346a8b2, which writes the timing views without the
-constraints' driving cells (run 10): the same verdict, with 29 checks passed
-and size open. Run 13 started `make signoff` once from a clean checkout of
-commit 8f303f0, which takes the SRAM clock pins in order of instance name:
-every stage to the second ECO round and GDS ran without a stop (setup +0.103
-ns, hold +0.030 ns in our extraction), and its views and sign-off verdict are
-not yet recorded. The clock tree stage is still not exactly repeatable (runs 07
-and 13), so each rebuild can give a layout of its own: runs 06 and 08 are two
-layouts of the same RTL and flow, and run 13 a third. The table gives each
+The design is **not signed off**. `make signoff` from a clean checkout of
+commit 8f303f0 and an empty build folder (run 13, `runs/13_clean_rebuild_by_name.rst`)
+rebuilt every stage to the second ECO round, GDS and the hand-off views in one
+invocation of 6 h 28 min, then ran the whole sign-off command in every mode and
+the project's own checks. Setup (+0.103 ns), hold (+0.030 ns), DRC, LVS, IR
+drop, clocks, slew and capacitance, gate-level simulation, coverage and mutants
+passed, and every own check passed with its negative case failing. The verdict
+was `SIGNOFF FAIL`: size is open (113,192 logic cells against 96,000, listed in
+`signoff/pending`), and the record check failed because `runs/signoff.csv`
+still held run 06's layout, with 10 more excepted endpoints. The sign-off
+command then ran again on run 13's build folder from commit 1d3f34e with the
+locked folder beside it and `--record`: `SIGNOFF OPEN`, 28 checks passed (lock
+among them) and size open, and `runs/signoff.csv` now holds run 13's figures.
+Later commits change only the bench's start-up, the SRAM rule checker and
+documents, so the committed flow gives run 13's layout, apart from the clock
+tree stage's rare mirroring difference (below).
+
+Size needs fewer cells in the RTL. Run 09 dissolved the modules inside the
+units in synthesis: 101,250 cells with setup at -0.262 ns at global route, and
+93,856 cells, under the bar, with setup at -0.555 ns, since the estimator's
+parallel subtracts were then shared. No synthesis setting met both, so the flow
+keeps every module. Runs 06 and 08 are earlier layouts of the same RTL. The
+table gives each
 target of the requirements against the latest measured figure and the run
 behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 06 sign-off |
-| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 06 |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 13 sign-off |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 13 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | met: +0.091 ns, sign-off slack check passed (60 of 60 items) | run 06 sign-off |
-| hold, every corner | >= 0 | met: +0.030 ns at the fast corner, sign-off slack check passed | run 06 sign-off |
-| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `10_eco2.odb`) | run 06 |
-| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on `10_eco2.v`) | run 06 |
-| starting utilization | 52% | 52% at the floorplan; 54.1% of the core outside the macros after both ECO rounds, without fill | run 06, `make measure-layout` |
+| core clock, slow corner with OCV | 8.547 ns | met: +0.103 ns, sign-off slack check passed (60 of 60 items) | run 13 sign-off |
+| hold, every corner | >= 0 | met: +0.030 ns at the fast corner, sign-off slack check passed | run 13 sign-off |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `10_eco2.odb`) | run 13 |
+| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `10_eco2.v`) | run 13 |
+| starting utilization | 52% | 52% at the floorplan; 54.1% of the core outside the macros after both ECO rounds, without fill | run 13, `make measure-layout` |
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | core clock 0.333 ns (slow), 0.157 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.281 ns (slow), 0.125 ns (fast) against 0.5 ns | run 06 |
-| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed | run 06 sign-off |
-| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,190 logic cells at LANES = 6; 93,856 with the units' inner modules dissolved, at -0.555 ns setup at global route | run 04, open; run 09 |
-| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 05 |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 06 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; survivors answered by an argument (15, 20, 32, 103, 107, 109) or by the SRAM rule checker of `make bench`, which the sign-off bench cannot hold (106); 113 found by no test | CI, runs 12 and 14 |
-| routing, antennas | clean | 0 router violations, 0 antenna violations; sign-off routing and antenna checks passed | run 06 |
-| static IR drop | 3% per rail | 0.063% VDD (0.76 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 06 sign-off |
-| LVS | clean | 12 of 12 items passed | run 06 sign-off |
-| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 06 sign-off |
+| skew at port registers | sign-off window | core clock 0.335 ns (slow), 0.157 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.281 ns (slow), 0.124 ns (fast) against 0.5 ns | run 13 |
+| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed | run 13 sign-off |
+| cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,192 logic cells at LANES = 6; 93,856 with the units' inner modules dissolved, at -0.555 ns setup at global route | run 13, open; run 09 |
+| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 13 |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 13 sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; survivors answered by an argument (15, 20, 32, 103, 107, 109) or by the SRAM rule checker of `make bench`, which the sign-off bench cannot hold (106); 113 found by no test | CI, runs 12, 13 and 14 |
+| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 13 |
+| static IR drop | 3% per rail | 0.064% VDD (0.77 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 13 sign-off |
+| LVS | clean | 12 of 12 items passed | run 13 sign-off |
+| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 13 sign-off |
 
 ## Documents
 
