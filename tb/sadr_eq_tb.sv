@@ -4,7 +4,7 @@ module sadr_eq_tb;
 
   localparam real SMP_PERIOD_NS = 38.462;
   localparam int CASES = 18;
-  localparam int QUIET_CASES = 3;
+  localparam int QUIET_CASES = 4;
   localparam int ALL_CASES = CASES + QUIET_CASES;
   localparam int BURST_LEN = 640;
   localparam int PACKET_LEN = 45;
