@@ -45,9 +45,10 @@ def main():
     bursts = [scaled(words, source) for source in SOURCES]
     bursts.append((ZERO_TSC, [(0, 0)] * model.SAMPLES))
 
-    # The left half's input is then zero from its symbol 29 on, so its survivors
-    # rest on tie-breaks and have not merged at the last data symbol. Its data
-    # therefore depend on which end state the ranking picks.
+    # The left half's input is then zero from its symbol 29 on. There the best
+    # paths rotate through the four symbols and copies in other phases score
+    # alike, so the survivors have not merged at the last data symbol and the
+    # data depend on which end state the ranking picks.
     tsc, samples = scaled(words, LATE_SOURCE)
     bursts.append((tsc, [(0, 0)] * LATE_SAMPLES + samples[LATE_SAMPLES:]))
 
