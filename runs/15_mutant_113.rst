@@ -100,3 +100,15 @@ larger than the change.
 Mutant 113 is caught by ``test=table``. The survivors are 15, 20 and 32 of the
 30, and 103, 106, 107 and 109 of the 20, as in run 14, and the draw did not
 change.
+
+On run 13's build folder at commit 54fa0a2, ``signoff run signoff/sadr_eq.toml
+--only design,bench,gatesim,coverage,goals,record`` ran the new burst on both
+netlists as well::
+
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  gatesim      24 of 24 items passed, 381 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       6 of 6 items passed, 0 s
+
+The bench's recorded figures did not move, since the ``workload`` run gives
+them.
