@@ -61,7 +61,7 @@ behind it.
 | cells | about 32,000 planned; sign-off size bar 96,000 logic cells | 113,192 logic cells at LANES = 6; 93,856 with the units' inner modules dissolved, at -0.555 ns setup at global route | run 13, open; run 09 |
 | SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 13 |
 | coverage | 90% of lines and branches | 100% and 100% | CI, run 13 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20; survivors answered by an argument (15, 20, 32, 103, 107, 109) or by the SRAM rule checker of `make bench`, which the sign-off bench cannot hold (106); 113 caught by the fourth quiet burst of the `table` run | runs 12, 14 and 15 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20; survivors answered by an argument (15, 20, 32, 103, 107, 109) or by the SRAM rule checker of `make bench`, which the sign-off bench cannot hold (106); 113 caught by the fourth quiet burst of the `table` run | CI, runs 12, 14 and 15 |
 | routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 13 |
 | static IR drop | 3% per rail | 0.064% VDD (0.77 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 13 sign-off |
 | LVS | clean | 12 of 12 items passed | run 13 sign-off |
