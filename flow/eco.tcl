@@ -28,11 +28,64 @@ foreach net [$block getNets] {
   }
 }
 
+# Slew and capacitance on the extracted wires. Global routing repairs with margins taken from how far the
+# extraction strays from its estimate, so this list is meant to be empty; a pin that still stands over 97% of a
+# limit (90% at an SRAM pin, whose reroute around new cells moved its load by a few fF in run 13) gets a sized
+# buffer by rule, and the stage prints how many, so that a miss of the routing stage shows in the log. An input
+# with a limit of its own under 2 ns (an SRAM pin) gets a drive-4 buffer beside it that takes that input alone;
+# any other miss gets a drive-8 buffer beside the net's driver that takes all its loads. Repair's own buffering
+# is not used here: it cannot see wires on the nets that it creates.
+proc repair_rule_misses {} {
+  set done {}
+  set index 0
+  dict for {name entry} [near_limits 9_eco_start_electrical 0.97 0.90] {
+    lassign $entry kind limit value corner
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: $name is a port, which stitching buffers"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net [$net getName] is at $value against its $kind limit $limit at $name"
+    }
+    set net_name [$net getName]
+    if {$kind eq "slew" && [$iterm isInputSignal] && $limit < 2.0} {
+      lassign [$iterm getAvgXY] found x y
+      set arguments [list -buffer_cell sg13g2_buf_4 -load_pins [list $pin]]
+      set where "before that input"
+    } else {
+      if {[dict exists $done $net_name]} {
+        continue
+      }
+      dict set done $net_name 1
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: $net_name has no driver"
+      }
+      lassign [$driver getAvgXY] found x y
+      set arguments [list -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin]]
+      set where "beside its driver"
+    }
+    insert_buffer {*}$arguments -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_rule_$index -net_name eco_rule_net_$index
+    puts "eco: $kind at $name $value against $limit ($corner): [lindex $arguments 1] on $net_name $where"
+    incr index
+  }
+  puts "eco: $index buffers for slew and capacitance"
+}
+remove_fillers
+global_route -start_incremental
+repair_rule_misses
+
 # Setup and hold on the extracted wires. Nets that repair touches lose their extracted wires until they are
 # routed again, so setup keeps 0.05 ns in hand. Pins are not swapped: a swap judged at +0.07 ns on the old wires
 # read -0.026 ns once the swapped nets were routed again (runs 05 and 06). Sizing keeps the wires.
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
 
 # A buffer that repair puts on an SRAM pin net splits it, and the part without the routing stage's diode gets one

@@ -69,11 +69,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
   report_stage 7_grt_start
 
-  # Electrical and timing repair on the routed estimate, with the guides of changed nets routed again. Slew and
-  # capacitance keep 10% in hand, since the extracted wires couple more than the estimate: pins at 92% of a limit
-  # here had gone over it once routed.
+  # Electrical and timing repair on the routed estimate, with the guides of changed nets routed again. The
+  # extraction of the routed wires differs from this estimate net by net: on run 18's final database it was 0.79
+  # to 1.44 times the estimate's capacitance at cell pins (5% to 95%) and up to 2 times on the nets through the
+  # channel between the sample banks, where coupling is most of the load. Every pin that went over a limit there
+  # had stood at 53% to 103% of its capacitance limit and 64% to 88% of its slew limit on the finished guides, so
+  # repair keeps 45% of capacitance and 40% of slew in hand (with 10%, 26 slow pins went over).
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 40 -cap_margin 45
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.08 -repair_tns 100 -verbose
   detailed_placement
   global_route -end_incremental -allow_congestion
