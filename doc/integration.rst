@@ -4,11 +4,11 @@ Sadr-EQ integration
 Sadr-EQ is delivered to the chip as one hard block, ``sadr_eq``, placed and
 routed flat in IHP SG13G2 with its seven SRAM macros inside. The block is
 timed at 117 MHz on the core clock and 26 MHz on the sample clock, signals
-route on Metal1 to Metal5, and its supply pins are TopMetal1 straps. Every
-figure below comes from the layout of run 13 in the run record, and the
-figures that run 13's sign-off did not give were measured by run 17 on that
-layout. The views will be written again from the final layout, so the
-figures hold for run 13's layout until then.
+route on Metal1 to Metal5, and its supply pins are TopMetal1 straps. The
+figures below come from the layout of run 19 in the run record (commit
+2db3a78), measured on its final database, its parasitics and the views
+written from them, which are the committed views. Figures that only the
+sign-off command gives are marked with the run that gave them.
 
 Views
 -----
@@ -53,7 +53,9 @@ corner, and the core inside it is 2,773.92 x 1,387.26 um. The block has 101
 signal pins on three edges and none on the north edge. Each pin is 0.3 um
 wide and reaches 0.9 um into the block. The pin order view lists every pin by
 edge with its direction, layer and coordinate, in order along the edge (y for
-the west and east edges, x for the south edge, from the block's origin).
+the west and east edges, x for the south edge, from the block's origin). The
+figures of this section were read from run 19's database and views, and
+``make check-abstract`` passed on them.
 
 =====  ====  =======  ================  =====  ===============================================
 edge   pins  layer    span (um)         pitch  ports
@@ -85,16 +87,19 @@ VDD   36      4.0 um     75.6 um    83.68 to 2,729.68 um
 VSS   37      4.0 um     75.6 um    45.88 to 2,767.48 um
 ====  ======  =========  =========  =========================
 
-The x values are the left edges of the straps. The chip must feed every
-strap of both nets from TopMetal2 stripes running east-west across the block,
-with a TopVia2 array at each crossing, because the block's drop below was
-computed with every strap fed.
+The x values are the left edges of the straps, as read from run 19's
+database. The chip must feed every strap of both nets from TopMetal2 stripes
+running east-west across the block, with a TopVia2 array at each crossing,
+because the block's drop below was computed with every strap fed.
 
 Static IR drop is limited to 3% of the supply per rail, and that share
-covers the chip's grid and the block's together. Run 13's whole sign-off run
-measured the block's own drop at the bench's workload (40.8 mW), with every
-TopMetal1 strap as a source. The rest of the 3% is left to the chip's grid
-from its supply pads to the straps.
+covers the chip's grid and the block's together. The block's own drop below
+is still run 13's, because run 19's sign-off command, which computes it, had
+not reported when these figures were taken. Run 13's whole sign-off run
+measured it at the bench's workload (40.8 mW), with every TopMetal1 strap as
+a source, and run 19's straps are run 13's in number, width and place. The
+rest of the 3% is left to the chip's grid from its supply pads to the
+straps.
 
 ====  =====================  =======================  ==================
 rail  block drop (run 13)    left to the chip's grid  at 1.2 V
@@ -112,30 +117,30 @@ The core clock ``core_clk`` (8.547 ns) enters on the south edge and the
 sample clock ``smp_clk`` (38.462 ns) on the west edge, and in scan shift both
 run at 40 ns. The chip balances its own clock tree against the insertion
 delay from each clock pin to the registers that face the block's ports,
-given below in ns for each corner. Run 17 measured it on run 13's layout with
-each corner's parasitics, a sharp edge at the clock pin and the block's
-derates of 5% early and late, once for each mode. Late values are the mean
-and the maximum of the late arrivals, and the spread runs from the earliest
-early arrival to the latest late arrival.
+given below in ns for each corner. ``make measure-port-clocks`` measured it
+on run 19's layout with each corner's parasitics, a sharp edge at the clock
+pin and the block's derates of 5% early and late, once for each mode. Late
+values are the mean and the maximum of the late arrivals, and the spread
+runs from the earliest early arrival to the latest late arrival.
 
 =======  =================  ========  =====  =========  =========  ========  ======
 corner   registers facing   clock     count  early min  late mean  late max  spread
 =======  =================  ========  =====  =========  =========  ========  ======
-slow     west inputs        smp_clk   34     0.412      0.458      0.468     0.057
-slow     east outputs       core_clk  35     2.006      2.370      2.480     0.474
-slow     scan ports         core_clk  14     2.031      2.337      2.471     0.440
-slow     scan ports         smp_clk   2      0.413      0.457      0.458     0.045
-slow     memory test ports  core_clk  9      2.113      2.377      2.579     0.466
-typical  west inputs        smp_clk   34     0.266      0.298      0.305     0.038
-typical  east outputs       core_clk  35     1.297      1.535      1.609     0.312
-typical  scan ports         core_clk  14     1.334      1.513      1.597     0.263
-typical  scan ports         smp_clk   2      0.268      0.297      0.297     0.029
-typical  memory test ports  core_clk  9      1.363      1.535      1.677     0.314
-fast     west inputs        smp_clk   34     0.183      0.207      0.212     0.029
-fast     east outputs       core_clk  35     0.916      1.085      1.136     0.220
-fast     scan ports         core_clk  14     0.938      1.067      1.124     0.186
-fast     scan ports         smp_clk   2      0.185      0.206      0.207     0.022
-fast     memory test ports  core_clk  9      0.960      1.079      1.174     0.214
+slow     west inputs        smp_clk   34     0.415      0.463      0.471     0.056
+slow     east outputs       core_clk  35     2.358      2.767      2.888     0.530
+slow     scan ports         core_clk  14     2.433      2.784      3.095     0.662
+slow     scan ports         smp_clk   2      0.419      0.465      0.466     0.047
+slow     memory test ports  core_clk  9      2.446      2.775      3.218     0.771
+typical  west inputs        smp_clk   34     0.269      0.302      0.308     0.039
+typical  east outputs       core_clk  35     1.511      1.777      1.856     0.344
+typical  scan ports         core_clk  14     1.557      1.782      1.972     0.415
+typical  scan ports         smp_clk   2      0.274      0.303      0.304     0.031
+typical  memory test ports  core_clk  9      1.564      1.776      2.055     0.491
+fast     west inputs        smp_clk   34     0.187      0.211      0.217     0.030
+fast     east outputs       core_clk  35     1.054      1.242      1.298     0.245
+fast     scan ports         core_clk  14     1.085      1.240      1.357     0.272
+fast     scan ports         smp_clk   2      0.192      0.212      0.213     0.021
+fast     memory test ports  core_clk  9      1.088      1.236      1.418     0.330
 =======  =================  ========  =====  =========  =========  ========  ======
 
 The modes differ only in case analysis on ``scan_mode``, ``scan_en`` and
@@ -144,12 +149,16 @@ so each row holds for all three. The timing models carry the earliest and
 latest insertion over every register and SRAM clock pin as the clock pin's
 minimum and maximum clock tree path.
 
-The ``core_clk`` pin loads its driver with 0.179 pF at the slow corner. Under
-the block's sign-off driver (``sg13g2_buf_4``) the edge at the pin had a slew
-of 0.29 ns, and every core clock arrival was 0.24 to 0.31 ns later than from a
-sharp edge, most of it the driver's own delay of about 0.27 ns (run 17). The models
-start each clock at the pin, so the chip's delay to the pin, its own driver's
-into that load included, is the chip's to time.
+At the slow corner the ``core_clk`` pin loads its driver with 0.015 pF and
+the ``smp_clk`` pin with 0.042 pF, since each leads to a single buffer. Under
+the block's sign-off driver (``sg13g2_buf_4``) the edge at the ``core_clk``
+pin had a slew of 0.041 ns, and every core clock arrival was 0.045 to
+0.050 ns later than from a sharp edge. The sample clock's edge had a slew of
+0.073 ns and its arrivals were 0.095 to 0.105 ns later. The shift is the
+same at every register apart from the derates, so it is the driver's own
+delay into the pin (run 19, slow corner). The models start each clock at
+the pin, so the chip's delay to the pin, its own driver's into that load
+included, is the chip's to time.
 
 Port budgets
 ------------
@@ -187,13 +196,15 @@ with ``sg13g2_buf_4`` driving every input and 20 fF on every output.
 has a budget on both clocks. The resets have no removal check, since the
 synchronizers clear without a clock edge.
 
-The block's own wire behind some pins is long, and the models give it as
-the pin's capacitance. At the slow corner ``scan_in[0]`` loads the chip's
-driver with 0.223 pF and ``core_clk`` with 0.179 pF, and the east outputs
-carry up to 0.294 pF behind the pin (``out_data[4]``). The edges leaving the
+The models give the block's own wire behind each pin as the pin's
+capacitance. Every data input leads to a single buffer or delay cell, and at
+the slow corner none loads the chip's driver with more than 0.015 pF
+(``scan_en``). The wire behind some outputs is long. The east outputs carry
+up to 0.366 pF behind the pin (``out_data[10]``), and the edges leaving the
 east pins are therefore slow. At 20 fF the models give output transitions up
-to 1.42 ns at the slow corner (``out_data[20]``, five outputs above 1 ns) and
-0.48 ns at the fast one, which the chip's capture registers must accept.
+to 1.47 ns at the slow corner (``out_data[30]``, seven outputs above 1 ns)
+and 0.50 ns at the fast one, which the chip's capture registers must accept.
+These figures are read from run 19's timing models.
 
 Timing models
 -------------
@@ -230,24 +241,25 @@ early clock-to-output                  none beyond the derate term, since the ea
 
 Both files give ns to five decimals, so 0.02 ps is added for rounding.
 
-Run 17 compared 201 values at each corner. Each column gives the largest
-difference of its kind against that comparison's tolerance, in ns.
+On run 19's layout ``make check-model`` compared 201 values at each corner.
+Each column gives the largest difference of its kind against that
+comparison's tolerance, in ns.
 
 =======  ===========  ===========  ===========  ===========  ===========  ===========  ======
 corner   setup        hold         late out     early out    clock max    clock min    result
 =======  ===========  ===========  ===========  ===========  ===========  ===========  ======
-slow     0.271/0.300  0.100/0.218  0.190/0.210  0.155/0.156  0.129/0.142  0.094/0.094  pass
-typical  0.160/0.182  0.068/0.137  0.107/0.118  0.110/0.111  0.086/0.096  0.062/0.062  pass
-fast     0.177/0.208  0.052/0.094  0.079/0.088  0.075/0.075  0.061/0.068  0.044/0.044  pass
+slow     0.233/0.262  0.188/0.269  0.240/0.265  0.160/0.161  0.159/0.176  0.073/0.073  pass
+typical  0.310/0.353  0.118/0.168  0.150/0.166  0.110/0.110  0.106/0.117  0.047/0.047  pass
+fast     0.096/0.110  0.081/0.113  0.086/0.095  0.095/0.096  0.075/0.083  0.033/0.033  pass
 =======  ===========  ===========  ===========  ===========  ===========  ===========  ======
 
 The models have a single clock-to-output table, taken from the late path, so
 a chip that times hold against the block's outputs must allow for an early
-arrival shorter than the table. Run 17 found it shorter by up to 0.196 ns at
-the slow corner, 0.121 ns at the typical and 0.081 ns at the fast one
-(``out_sop`` each time). Setup and hold values are scalars, so they
-do not follow the chip's input slew, and the largest slew terms belong to
-``scan_in[0]`` (0.30 ns slew at the slow corner) and ``scan_in[6]``.
+arrival shorter than the table. On run 19's layout it is shorter by up to
+0.226 ns at the slow corner, 0.141 ns at the typical and 0.095 ns at the
+fast one (``scan_out[6]`` each time). Setup and hold values are scalars, so
+they do not follow the chip's input slew. The largest slew term belongs to
+``scan_en``, whose slew at the pin is 0.041 ns at the slow corner.
 
 Resets
 ------
@@ -272,7 +284,8 @@ The memory test runs March C- on all seven macros at once at the core clock.
    raises it 20 core cycles after ``bist_mode``.
 #. Wait for ``bist_done``, 5,128 core cycles after ``bist_start`` rises
    (43.8 us at 8.547 ns), as measured by the bench's memory test run in
-   run 13's sign-off, on the RTL and on both netlists.
+   run 13's sign-off on the RTL and on both netlists, and again on the RTL
+   in run 19's.
 #. Read ``bist_fail[6:0]``, one sticky bit per macro in the order given in
    "Sadr-EQ interface", section "Memory test".
 #. Lower ``bist_mode``, then apply a core reset and load the coefficient
@@ -299,25 +312,25 @@ chain  clock       scan in      scan out      flip-flops
 7      smp_clk     scan_in[7]   scan_out[7]   318
 =====  ==========  ===========  ============  =============
 
-The lengths are those of run 13's scan shift simulation (``make
-scan-sim``), 9,072 flip-flops in all. A load or unload of every chain takes
-1,251 shifts.
+The lengths are those of the scan shift simulation (``make scan-sim``) on
+run 19's final database, 9,072 flip-flops in all, and run 19 stitched the
+same chains as run 13. A load or unload of every chain takes 1,251 shifts.
 
 Antenna diodes and fill
 -----------------------
 
-The abstract carries no antenna values. Of the 50 input pins, 5 have an
-antenna diode on their net inside the block (``bist_start``, ``scan_in[0]``,
-``scan_in[1]``, ``scan_in[5]`` and ``scan_in[6]``, run 17). The others lead
-straight to gates that the chip's router cannot see, so the chip must
-protect them, for example with an ``sg13g2_antennanp`` beside each input pin.
-Every output is driven by a buffer or a delay cell inside the block (run 17),
+The abstract carries no antenna values. None of the 50 input pins has an
+antenna diode on its net inside the block (run 19). Each leads to one gate,
+a buffer or a delay cell (``sg13g2_dlygate4sd3_1`` on 41 inputs), which the
+chip's router cannot see, so the chip must protect every input, for example
+with an ``sg13g2_antennanp`` beside each input pin. Every output is driven by
+a buffer inside the block (``sg13g2_buf_1`` to ``sg13g2_buf_8``, run 19),
 whose diffusion protects the chip's wire.
 
-The block's free row sites hold filler cells (``sg13g2_fill_1`` to
+In run 19 the block's free row sites hold filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``), and no decap cells. It holds no metal or active fill, and
-the sign-off DRC deck of run 13 did not check density, so density over the
-block is left to the chip's fill.
+the sign-off DRC deck did not check density in run 13 (run 19's DRC had not
+reported), so density over the block is left to the chip's fill.
 
 Estimates
 ---------
@@ -330,8 +343,8 @@ The figures that rest on typical-only or abstract views are estimates:
 - The SRAM macros enter extraction and routing as abstracts, so wiring
   inside them and coupling to it are not extracted.
 - The fast SRAM models are characterized at -55 C and the cells at -40 C.
-- Power (40.8 mW) and the IR drop rest on the typical corner and the bench's
-  workload.
+- Power (40.8 mW, run 13) and the IR drop rest on the typical corner and
+  the bench's workload.
 - The timing models are estimates within the tolerances above, and the
   models' arcs assume sharp edges at every input.
 - The SRAM abstracts carry no antenna values, so the diodes beside SRAM pins
