@@ -284,8 +284,7 @@ The memory test runs March C- on all seven macros at once at the core clock.
    raises it 20 core cycles after ``bist_mode``.
 #. Wait for ``bist_done``, 5,128 core cycles after ``bist_start`` rises
    (43.8 us at 8.547 ns), as measured by the bench's memory test run in
-   run 13's sign-off on the RTL and on both netlists, and again on the RTL
-   in run 19's.
+   run 19's sign-off command, on the RTL and on both netlists.
 #. Read ``bist_fail[6:0]``, one sticky bit per macro in the order given in
    "Sadr-EQ interface", section "Memory test".
 #. Lower ``bist_mode``, then apply a core reset and load the coefficient
