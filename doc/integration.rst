@@ -7,8 +7,8 @@ timed at 117 MHz on the core clock and 26 MHz on the sample clock, signals
 route on Metal1 to Metal5, and its supply pins are TopMetal1 straps. The
 figures below come from the layout of run 19 in the run record (commit
 2db3a78), measured on its final database, its parasitics and the views
-written from them, which are the committed views. Figures that only the
-sign-off command gives are marked with the run that gave them.
+written from them, which are the committed views. The IR drop, power, DRC
+and memory test figures come from run 19's sign-off command on that layout.
 
 Views
 -----
@@ -93,19 +93,16 @@ running east-west across the block, with a TopVia2 array at each crossing,
 because the block's drop below was computed with every strap fed.
 
 Static IR drop is limited to 3% of the supply per rail, and that share
-covers the chip's grid and the block's together. The block's own drop below
-is still run 13's, because run 19's sign-off command, which computes it, had
-not reported when these figures were taken. Run 13's whole sign-off run
-measured it at the bench's workload (40.8 mW), with every TopMetal1 strap as
-a source, and run 19's straps are run 13's in number, width and place. The
-rest of the 3% is left to the chip's grid from its supply pads to the
-straps.
+covers the chip's grid and the block's together. Run 19's sign-off command
+measured the block's own drop at the bench's workload (42.7 mW), with every
+TopMetal1 strap as a source. The rest of the 3% is left to the chip's grid
+from its supply pads to the straps.
 
 ====  =====================  =======================  ==================
-rail  block drop (run 13)    left to the chip's grid  at 1.2 V
+rail  block drop (run 19)    left to the chip's grid  at 1.2 V
 ====  =====================  =======================  ==================
-VDD   0.064% (0.77 mV)       2.936%                   35.2 mV
-VSS   0.049% (0.59 mV)       2.951%                   35.4 mV
+VDD   0.0525% (0.63 mV)      2.9475%                  35.4 mV
+VSS   0.0668% (0.80 mV)      2.9332%                  35.2 mV
 ====  =====================  =======================  ==================
 
 Dynamic drop was not analysed.
@@ -328,8 +325,8 @@ whose diffusion protects the chip's wire.
 
 In run 19 the block's free row sites hold filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``), and no decap cells. It holds no metal or active fill, and
-the sign-off DRC deck did not check density in run 13 (run 19's DRC had not
-reported), so density over the block is left to the chip's fill.
+the sign-off DRC deck did not check density in run 19, so density over the
+block is left to the chip's fill.
 
 Estimates
 ---------
@@ -342,7 +339,7 @@ The figures that rest on typical-only or abstract views are estimates:
 - The SRAM macros enter extraction and routing as abstracts, so wiring
   inside them and coupling to it are not extracted.
 - The fast SRAM models are characterized at -55 C and the cells at -40 C.
-- Power (40.8 mW, run 13) and the IR drop rest on the typical corner and
+- Power (42.7 mW, run 19) and the IR drop rest on the typical corner and
   the bench's workload.
 - The timing models are estimates within the tolerances above, and the
   models' arcs assume sharp edges at every input.
