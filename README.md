@@ -9,81 +9,73 @@ decisions per burst exactly 1,600 core cycles after the burst's last sample
 enters the 117 MHz core domain. It is one flat block, `sadr_eq`, in IHP SG13G2
 with seven single-port SRAM macros of the current SRAM release.
 
-![routed layout](doc/images/layout.png)
+![routed layout](doc/images/run19_9_eco.png)
 
-The routed layout of run 13 (`runs/13_clean_rebuild_by_name.rst`) after the
-second ECO round, as the flow draws it (`flow/backend.tcl`): sample banks and
+The routed layout of run 19 (`runs/19_margins_at_global_route.rst`) after the
+ECO stage, as the flow draws it (`flow/backend.tcl`): sample banks and
 coefficient table on the west edge, whitening buffers and survivor memories on
 the north and south edges to the east, logic in the middle band, TopMetal1
 supply straps north-south.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is still run 13's
-(`runs/13_clean_rebuild_by_name.rst`): `make signoff` from a clean checkout of
-commit 8f303f0 rebuilt every stage to the second ECO round of the flow of then,
-GDS and the hand-off views in one invocation of 6 h 28 min, and the sign-off
-command passed setup (+0.103 ns), hold (+0.030 ns), DRC, LVS, IR drop, clocks,
-slew and capacitance, gate-level simulation, coverage and mutants, with size
-open and record failed (`runs/signoff.csv` then held run 06's layout). Run
-again on that build folder with `--record` from commit 1d3f34e, it gave
-`SIGNOFF OPEN` with size alone open, and `runs/signoff.csv` holds run 13's
-figures.
+The design is **not signed off**. Run 19 (`runs/19_margins_at_global_route.rst`)
+is `make signoff NUM_CORES=12` from a clean checkout of commit 2db3a78 with
+an empty build folder: every stage to GDS in 2 h 35 min of stage time, the
+hand-off views, and the sign-off command with the project's own checks beside
+it, in 4 h 37 min (345 s of it an ECO stage stopped by mistake and restarted;
+run 13: 6 h 28 min). It ended `SIGNOFF FAIL`: 29 checks passed, DRC, LVS,
+slack, electrical and clocks among them, and two failed, both against files
+that the checkout held from earlier layouts. `rebuilt` failed since the
+committed views were run 13's, and `record` since `runs/signoff.csv` held run
+13's figures (power 42.7 mW against 40.8 mW, excepted endpoints 34,696 against
+34,686). The views of run 19's layout are committed since, and `signoff run
+--record --only` on run 19's build folder (placement, routing, power, IR, the
+timing checks and `rebuilt`: 13 passed, `rebuilt` 8 of 8) renewed
+`runs/signoff.csv`. A clean `make signoff` of a commit that holds both has not
+been run, so no run has yet ended `SIGNOFF PASS`.
 
-The flow has changed since (run 18, `runs/18_one_round_flow.rst`). Each class
-that the two ECO rounds mended now arises in its own stage, one ECO round
-mends only setup and hold, the SRAMs are clocked through repeater chains 0.9 ns
-ahead of the registers that launch their inputs (hold before repair -0.260 ns
-against -1.317 ns, 566 hold buffers against 1,341), and the tree stage repeats
-exactly at 12 threads (three runs of the final version, eight of the one
-before). Run 18 is `make signoff NUM_CORES=12` in a clean clone, whose
-checkout moved three times on the way (the record gives each). It reached GDS
-in 2 h 55 min of stage time (run 13: 4 h 16 min), with 0 routing and antenna
-violations, slow setup +0.125 ns and fast hold +0.047 ns on our extraction
-after one ECO round of three resized cells. Clock fanout, port buffers and
-SRAM diodes were right the first time, but 27 pins (slow) and 3 (fast) are
-over a slew or capacitance limit, since the extraction of those nets is 1.15
-to 1.99 times the estimate from which global routing repaired with 10% in
-hand, and the ECO round mends only setup and hold. On run 18's final database the sign-off command
-passed slack (60 of 60) and failed electrical (12 slew and 14 capacitance pins
-at the slow corner; `--only slack,electrical,clocks`, the whole run was
-stopped). The committed flow therefore has no whole sign-off run on its own
-layout, and no figure below comes from it unless it says so. The bench gained a stuck data
-bit in each macro and the SRAM pin rule in its own macro models (run 16), and
-the hand-off views and their checks were built on run 13's layout (run 17).
-
-![run 18 routed](doc/images/run18_9_eco.png)
+Global routing now repairs slew and capacitance with 45% and 40% in hand,
+taken from how far run 18's extraction strayed from its estimate, and the ECO
+stage buffers by rule any pin still within 3% of a limit (10% at an SRAM pin)
+before it repairs setup and hold. On the finishing stage's extraction one pin
+was over a limit at the slow corner (an SRAM output of sample bank 0, 110%)
+and none at the fast one (run 18: 26 and 3), and four SRAM inputs were within
+10% of theirs. The ECO stage's five buffers mended them, and the final
+extraction has none. Slow setup +0.059 ns and fast
+hold +0.052 ns on our extraction; the sign-off command passed slack (60 of 60),
+electrical (28 of 28) and clocks (24 of 24).
 
 The planned size is now that of the first synthesis at LANES = 6 (113,000
 cells), since SG13G2 has no adder cell and the fixed schedule gives the
 whitening filter one symbol a cycle, so every unit that computes came out 3 to
 10 times its first estimate (plan, Units). Nothing was cut or added for size.
-Against that plan, the sign-off size check passes on run 13's netlist (113,192
-logic cells against 1.5 times 113,000, `signoff run --only size` on run 13's
-build folder), and `signoff/pending` is empty. The table gives each target of
+Against that plan, the sign-off size check passes (113,192 logic cells
+against 1.5 times 113,000, run 19's sign-off; synthesis is unchanged since run
+13), and `signoff/pending` is empty. The table gives each target of
 the requirements against the latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 13 sign-off |
-| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 13 |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 19 sign-off |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 19 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | met: +0.103 ns, sign-off slack check passed (60 of 60 items) | run 13 sign-off |
-| hold, every corner | >= 0 | met: +0.030 ns at the fast corner, sign-off slack check passed | run 13 sign-off |
-| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `10_eco2.odb`) | run 13 |
-| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `10_eco2.v`) | run 13 |
-| starting utilization | 52%, 51% to 53% from the frozen outline | 52.0% at the floorplan (the stage stops outside 51% to 53%); 54.1% of the core outside the macros after both ECO rounds, without fill | run 13, `make measure-layout` |
+| core clock, slow corner with OCV | 8.547 ns | met: +0.060 ns, sign-off slack check passed (60 of 60 items) | run 19 sign-off |
+| hold, every corner | >= 0 | met: +0.056 ns at the fast corner, sign-off slack check passed | run 19 sign-off |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 19 |
+| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `9_eco.v`) | run 19 |
+| starting utilization | 52%, 51% to 53% from the frozen outline | 52.0% at the floorplan (the stage stops outside 51% to 53%); 53.9% of the core outside the macros after the ECO stage, without fill | run 19, `make measure-layout` |
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | core clock 0.335 ns (slow), 0.157 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.281 ns (slow), 0.124 ns (fast) against 0.5 ns | run 13 |
-| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed | run 13 sign-off |
-| cells | 113,000 planned (first synthesis at LANES = 6: input 3,500, sample buffer 1,000, training 31,100, whitening 27,100, estimators 21,150 each, packer 4,300, register map 2,100, sequencer 200, BIST 300, wrappers 1,400); sign-off size bar 1.5 times that | 113,192 logic cells at LANES = 6, size check passed | run 13 |
-| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 13 |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 13 sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 15 caught by the stuck data bits and 106 by the SRAM pin rule of the macro models, both in the `bist` run; 32 proved equivalent (`make formal`); 20, 103, 107 and 109 answered by an argument; 113 caught by the fourth quiet burst of the `table` run | runs 12, 14, 15 and 16 |
-| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 13 |
-| static IR drop | 3% per rail | 0.064% VDD (0.77 mV), 0.049% VSS (0.59 mV), fed over every TopMetal1 strap (block pins) | run 13 sign-off |
-| LVS | clean | 12 of 12 items passed | run 13 sign-off |
-| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 13 sign-off |
+| skew at port registers | sign-off window | core clock 0.612 ns (slow), 0.254 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.422 ns (slow), 0.182 ns (fast) against 0.5 ns | run 19 |
+| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed (clock pin slew 93 ps at typical against 150 ps) | run 19 sign-off |
+| cells | 113,000 planned (first synthesis at LANES = 6: input 3,500, sample buffer 1,000, training 31,100, whitening 27,100, estimators 21,150 each, packer 4,300, register map 2,100, sequencer 200, BIST 300, wrappers 1,400); sign-off size bar 1.5 times that | 113,192 logic cells at LANES = 6, size check passed | run 19 sign-off |
+| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 19 |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 19 sign-off |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 15 caught by the stuck data bits and 106 by the SRAM pin rule of the macro models, both in the `bist` run; 32 proved equivalent (`make formal`); 20, 103, 107 and 109 answered by an argument; 113 caught by the fourth quiet burst of the `table` run | runs 12, 14, 15 and 16; run 19 sign-off |
+| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 19 sign-off |
+| static IR drop | 3% per rail | 0.053% VDD (0.63 mV), 0.067% VSS (0.80 mV), fed over every TopMetal1 strap (block pins) | run 19 sign-off |
+| LVS | clean | 12 of 12 items passed | run 19 sign-off |
+| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 19 sign-off |
 
 ## Documents
 
@@ -126,8 +118,8 @@ failed.
 | `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
-| `make stitch cts route finish` | back-end stages (`flow/backend.mk`), a database each, to `build/flow/results/8_final.gds`. Stitching buffers every switching port; the tree stage splits gated roots over the fanout limit, repeats long clock wires and hangs each SRAM ahead of its launching registers; global routing repairs slew and capacitance with 10% in hand, puts diodes on the SRAM pin nets and routes SRAM pin nets near a limit at twice the spacing |
-| `make eco` | one ECO round on the routed database (`flow/eco.tcl`): setup and hold repair on the finishing stage's extracted parasitics, diodes for SRAM pin nets that repair split, one reroute of the touched nets, fill, extraction and GDS (`build/flow/results/9_eco.gds`, the final stage) |
+| `make stitch cts route finish` | back-end stages (`flow/backend.mk`), a database each, to `build/flow/results/8_final.gds`. Stitching buffers every switching port; the tree stage splits gated roots over the fanout limit, repeats long clock wires and hangs each SRAM ahead of its launching registers; global routing repairs slew and capacitance with 40% and 45% in hand (run 19), puts diodes on the SRAM pin nets and routes SRAM pin nets near a limit at twice the spacing |
+| `make eco` | one ECO round on the routed database (`flow/eco.tcl`): a buffer by rule at every pin still over 97% of a slew or capacitance limit (90% at an SRAM pin) on the finishing stage's extraction (five in run 19), setup and hold repair on those parasitics, diodes for SRAM pin nets that repair split, one reroute of the touched nets, fill, extraction and GDS (`build/flow/results/9_eco.gds`, the final stage) |
 | `make views` | from the final database: GDS, DEF and database copy, abstract, netlists with and without supplies, parasitics per corner, a timing model per corner (each in a session of its own, without the constraints' driving cell and load), each mode's constraints as sign-off reads them, and the pin order of every edge (`build/flow/views`) |
 | `make copy-views`, `make commit-views` | copy the text views (abstract, timing models, constraints, pin order) into `views/`, and commit them; the sign-off command's `rebuilt` check holds the committed views equal to the built ones |
 | `make check-abstract`, `make check-model` | the abstract and pin order against the final database, and each corner's timing model against the routed database with that corner's parasitics at every port, with their negative cases (run 17; tolerance derived in `doc/integration.rst`) |
