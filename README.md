@@ -138,4 +138,5 @@ since results repeat only at a fixed thread count. The clock tree stage takes
 its SRAMs in order of instance name and no longer runs `optimize_mirroring`,
 whose order among nets of equal wirelength follows heap addresses. Every layout
 of runs 04 to 08 and 13 was built at 8 threads, with the two ECO rounds of
-that flow (`10_eco2`); run 09's trials used 4 or 3.
+that flow (`10_eco2`); run 09's trials used 4 or 3. Runs 18 and 19 were built
+at 12 threads with one ECO round (`9_eco`).
