@@ -197,10 +197,17 @@ placement,routing,power,ir,slack,clocks,electrical,constrained,exceptions,sdc,co
     figures: die_area_um2=3.9395e+06 core_area_um2=3.8481e+06 cell_area_um2=1.7457e+06 wire_length_um=5.5293e+06 power_mw=42.689 period_ns=8.547 setup_slack_ns=0.059572 hold_slack_ns=0.05622 timed_endpoints=90618 exceptions=42 excepted_endpoints=34696 max_delays_ns=48.547
     SIGNOFF PARTIAL sadr_eq (not signed off): 13 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, levels, goals, faults
 
-The flow files of that commit equal 2db3a78's, so a clean ``make signoff`` of
-it should give run 19's layout again, whose checks all passed above; that run
-has not been made, and until it ends ``SIGNOFF PASS`` the block is not signed
-off.
+The flow files of that commit equal 2db3a78's. A second clean clone, of
+commit 8bf2cec, built the stages to global routing at 12 threads on its own
+(``make build/flow/results/7_grt.odb NUM_CORES=12``, 17:11 to 18:01 UTC):
+every database from synthesis to ``7_grt.odb`` has the MD5 sum of run 19's
+(``6_cts.odb`` dfa403bec46e15b9e8b431b9f79d8373, ``7_grt.odb``
+812e0ed3267f2f23f522d238acea599d), and its global routing log equals run
+19's but for run times. Detailed routing and the ECO stage were not repeated.
+A clean ``make signoff`` of a commit that holds run 19's views and figures
+should therefore give run 19's layout again, whose checks all passed above;
+that run has not been made, and until it ends ``SIGNOFF PASS`` the block is
+not signed off.
 
 Time
 ----
