@@ -12,8 +12,8 @@ stages and nothing else:
   on the finishing stage's extraction and buffers it by rule, then repairs
   setup and hold as before, and prints how many buffers the list needed.
 
-Run 19 is ``make signoff NUM_CORES=12`` in a fresh clone of 2db3a78 beside
-the shared folder, with an empty build folder, started at 12:33 UTC.
+Run 19 is ``make signoff NUM_CORES=12`` in a fresh clone of 2db3a78 with an
+empty build folder, started at 12:33 UTC.
 
 Choosing the margins
 --------------------
