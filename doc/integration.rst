@@ -9,6 +9,10 @@ figures below come from the layout of run 19 in the run record (commit
 2db3a78), measured on its final database, its parasitics and the views
 written from them, which are the committed views. The IR drop, power, DRC
 and memory test figures come from run 19's sign-off command on that layout.
+Run 20, release 1.0 (commit ea37bc8), rebuilt that layout from a clean
+checkout with every database byte for byte equal to run 19's and the same
+views, and its sign-off command gave the same figures, so every figure here
+is also run 20's.
 
 Views
 -----

@@ -2,10 +2,10 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the figures of
-run 19's layout, written by ``signoff run --record --only`` (placement,
-routing, power, IR and timing) on run 19's build folder at commit aaa6b62;
-``make signoff`` itself does not record. Slack at the slow corner in ns; hold
-at the fast corner; overflow from global routing; DRC from the sign-off deck.
+run 20's layout (equal to run 19's), written by ``signoff run --record
+--only`` on run 20's build folder; ``make signoff`` and ``--release`` do not
+record. Slack at the slow corner in ns; hold at the fast corner; overflow
+from global routing; DRC from the sign-off deck.
 
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
 run  commit      stage reached    WNS      TNS       hold    overflow  DRC    cell area (um2)    record
@@ -29,4 +29,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 17   4858bcc     views, checks    --       --        --      --        --     --                 17_views
 18   d6bc2c6     ECO, GDS         0.125    0.000     0.047   0         --     2,349,355 (61%)    18_one_round_flow
 19   2db3a78     clean, sign-off  0.060    0.000     0.056   0         clean  2,353,250 (61%)    19_margins_at_global_route
+20   ea37bc8     release 1.0      0.060    0.000     0.056   0         clean  2,353,250 (61%)    20_release
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -12,70 +12,80 @@ with seven single-port SRAM macros of the current SRAM release.
 ![routed layout](doc/images/run19_9_eco.png)
 
 The routed layout of run 19 (`runs/19_margins_at_global_route.rst`) after the
-ECO stage, as the flow draws it (`flow/backend.tcl`): sample banks and
-coefficient table on the west edge, whitening buffers and survivor memories on
-the north and south edges to the east, logic in the middle band, TopMetal1
-supply straps north-south.
+ECO stage, as the flow draws it (`flow/backend.tcl`); run 20 rebuilt it byte
+for byte. Sample banks and coefficient table on the west edge, whitening
+buffers and survivor memories on the north and south edges to the east, logic
+in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-The design is **not signed off**. Run 19 (`runs/19_margins_at_global_route.rst`)
-is `make signoff NUM_CORES=12` from a clean checkout of commit 2db3a78 with
-an empty build folder: every stage to GDS in 2 h 35 min of stage time, the
-hand-off views, and the sign-off command with the project's own checks beside
-it, in 4 h 37 min (345 s of it an ECO stage stopped by mistake and restarted;
-run 13: 6 h 28 min). It ended `SIGNOFF FAIL`: 29 checks passed, DRC, LVS,
-slack, electrical and clocks among them, and two failed, both against files
-that the checkout held from earlier layouts. `rebuilt` failed since the
-committed views were run 13's, and `record` since `runs/signoff.csv` held run
-13's figures (power 42.7 mW against 40.8 mW, excepted endpoints 34,696 against
-34,686). The views of run 19's layout are committed since, and `signoff run
---record --only` on run 19's build folder (placement, routing, power, IR, the
-timing checks and `rebuilt`: 13 passed, `rebuilt` 8 of 8) renewed
-`runs/signoff.csv`. A clean `make signoff` of a commit that holds both has not
-been run, so no run has yet ended `SIGNOFF PASS`.
+**Release 1.0 is commit ea37bc8, signed off.** Run 20 (`runs/20_release.rst`)
+is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
+build folder: every stage to GDS (2 h 41 min of stage time), the hand-off
+views, and the sign-off command with the project's own checks beside it, in
+4 h 59 min 42 s. The sign-off command ended `SIGNOFF PASS` (31 passed; frozen,
+levels and faults not applicable) with `signoff/pending` empty, and every own
+check passed with its negative case failing. On that build folder, `signoff
+run signoff/sadr_eq.toml --release` also ended `SIGNOFF PASS` (41 min; as the
+tool does for a release of over 10,000 cells, its DRC ran the kit's main
+rules only, while `make signoff`'s own run passed the extra rules too).
 
-Global routing now repairs slew and capacitance with 45% and 40% in hand,
-taken from how far run 18's extraction strayed from its estimate, and the ECO
-stage buffers by rule any pin still within 3% of a limit (10% at an SRAM pin)
+Every database of run 20, from synthesis to the final stage, has the MD5 sum
+of run 19's, and the eight text views it built equal the committed ones byte
+for byte. The time is 18 s under the 5 hours that the build is to fit, with a
+release run sharing the machine for the last 42 minutes (run 19: 4 h 37
+min), so the margin is small.
+
+Known weaknesses, none of them a failed check: the core clock's skew at the
+port registers is 0.422 ns (slow) against the sign-off bar of 0.5 ns; the
+timing model check's largest early clock-to-output difference is +0.160 ns
+against its derived tolerance of 0.161 ns; one level-6 clock net runs round
+sample bank 1's east end, since the tree builder does not see the macros
+between a buffer and its sinks; four control mutants (20, 103, 107, 109)
+survive with an argument, not a proof; the design review's finding that
+`A_BIST_EN` may change during scan shift while `A_MEN` is high is not mended
+in the frozen RTL; and none of the 50 inputs carries an antenna diode inside
+the block, which the integration notes leave to the chip.
+
+Global routing repairs slew and capacitance with 45% and 40% in hand, taken
+from how far run 18's extraction strayed from its estimate, and the ECO stage
+buffers by rule any pin still within 3% of a limit (10% at an SRAM pin)
 before it repairs setup and hold. On the finishing stage's extraction one pin
 was over a limit at the slow corner (an SRAM output of sample bank 0, 110%)
 and none at the fast one (run 18: 26 and 3), and four SRAM inputs were within
-10% of theirs. The ECO stage's five buffers mended them, and the final
-extraction has none. Slow setup +0.059 ns and fast
-hold +0.052 ns on our extraction; the sign-off command passed slack (60 of 60),
-electrical (28 of 28) and clocks (24 of 24).
+10% of theirs; the ECO stage's five buffers mended them, and the final
+extraction has none.
 
 The planned size is now that of the first synthesis at LANES = 6 (113,000
 cells), since SG13G2 has no adder cell and the fixed schedule gives the
 whitening filter one symbol a cycle, so every unit that computes came out 3 to
 10 times its first estimate (plan, Units). Nothing was cut or added for size.
 Against that plan, the sign-off size check passes (113,192 logic cells
-against 1.5 times 113,000, run 19's sign-off; synthesis is unchanged since run
+against 1.5 times 113,000, run 20's sign-off; synthesis is unchanged since run
 13), and `signoff/pending` is empty. The table gives each target of
 the requirements against the latest measured figure and the run behind it.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 19 sign-off |
-| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 19 |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 20 sign-off |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 20 |
 | sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | met: +0.060 ns, sign-off slack check passed (60 of 60 items) | run 19 sign-off |
-| hold, every corner | >= 0 | met: +0.056 ns at the fast corner, sign-off slack check passed | run 19 sign-off |
-| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 19 |
-| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `9_eco.v`) | run 19 |
-| starting utilization | 52%, 51% to 53% from the frozen outline | 52.0% at the floorplan (the stage stops outside 51% to 53%); 53.9% of the core outside the macros after the ECO stage, without fill | run 19, `make measure-layout` |
+| core clock, slow corner with OCV | 8.547 ns | met: +0.060 ns, sign-off slack check passed (60 of 60 items) | run 20 sign-off |
+| hold, every corner | >= 0 | met: +0.056 ns at the fast corner, sign-off slack check passed | run 20 sign-off |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 20 |
+| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `9_eco.v`) | run 20 |
+| starting utilization | 52%, 51% to 53% from the frozen outline | 52.0% at the floorplan (the stage stops outside 51% to 53%); 53.9% of the core outside the macros after the ECO stage, without fill | run 20, `make measure-layout` |
 | outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | core clock 0.612 ns (slow), 0.254 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.422 ns (slow), 0.182 ns (fast) against 0.5 ns | run 19 |
-| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed (clock pin slew 93 ps at typical against 150 ps) | run 19 sign-off |
-| cells | 113,000 planned (first synthesis at LANES = 6: input 3,500, sample buffer 1,000, training 31,100, whitening 27,100, estimators 21,150 each, packer 4,300, register map 2,100, sequencer 200, BIST 300, wrappers 1,400); sign-off size bar 1.5 times that | 113,192 logic cells at LANES = 6, size check passed | run 19 sign-off |
-| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 19 |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 19 sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 15 caught by the stuck data bits and 106 by the SRAM pin rule of the macro models, both in the `bist` run; 32 proved equivalent (`make formal`); 20, 103, 107 and 109 answered by an argument; 113 caught by the fourth quiet burst of the `table` run | runs 12, 14, 15 and 16; run 19 sign-off |
-| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 19 sign-off |
-| static IR drop | 3% per rail | 0.053% VDD (0.63 mV), 0.067% VSS (0.80 mV), fed over every TopMetal1 strap (block pins) | run 19 sign-off |
-| LVS | clean | 12 of 12 items passed | run 19 sign-off |
-| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 19 sign-off |
+| skew at port registers | sign-off window | core clock 0.612 ns (slow), 0.254 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.422 ns (slow), 0.182 ns (fast) against 0.5 ns | run 20 |
+| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed (clock pin slew 93 ps at typical against 150 ps) | run 20 sign-off |
+| cells | 113,000 planned (first synthesis at LANES = 6: input 3,500, sample buffer 1,000, training 31,100, whitening 27,100, estimators 21,150 each, packer 4,300, register map 2,100, sequencer 200, BIST 300, wrappers 1,400); sign-off size bar 1.5 times that | 113,192 logic cells at LANES = 6, size check passed | run 20 sign-off |
+| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 20 |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 20 sign-off |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 15 caught by the stuck data bits and 106 by the SRAM pin rule of the macro models, both in the `bist` run; 32 proved equivalent (`make formal`); 20, 103, 107 and 109 answered by an argument; 113 caught by the fourth quiet burst of the `table` run | runs 12, 14, 15 and 16; run 20 sign-off |
+| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 20 sign-off |
+| static IR drop | 3% per rail | 0.053% VDD (0.63 mV), 0.067% VSS (0.80 mV), fed over every TopMetal1 strap (block pins) | run 20 sign-off |
+| LVS | clean | 12 of 12 items passed | run 20 sign-off |
+| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 20 sign-off |
 
 ## Documents
 
@@ -138,5 +148,5 @@ since results repeat only at a fixed thread count. The clock tree stage takes
 its SRAMs in order of instance name and no longer runs `optimize_mirroring`,
 whose order among nets of equal wirelength follows heap addresses. Every layout
 of runs 04 to 08 and 13 was built at 8 threads, with the two ECO rounds of
-that flow (`10_eco2`); run 09's trials used 4 or 3. Runs 18 and 19 were built
+that flow (`10_eco2`); run 09's trials used 4 or 3. Runs 18 to 20 were built
 at 12 threads with one ECO round (`9_eco`).
