@@ -160,6 +160,20 @@ passed, in ``make signoff``'s own sign-off command on the same layout.
 ``--release`` does not write the record, so ``runs/signoff.csv`` was written
 again by a run of its own on run 20's build folder (below).
 
+The record
+----------
+
+``signoff run signoff/sadr_eq.toml --record --only
+bench,size,placement,routing,power,ir,slack,clocks,electrical,constrained,exceptions,sdc,corners,parasitics,rebuilt,record
+--out build/signoff/record20 -j 12`` on run 20's build folder, from the
+release commit's checkout, ran from 23:37 to 23:57 UTC and ended::
+
+    SIGNOFF PARTIAL sadr_eq (not signed off): 15 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, levels, goals, faults
+
+It wrote run 20's 18 figures into ``runs/signoff.csv``, which came out byte
+for byte as committed (run 19's figures), so the file is renewed from run 20
+with no change.
+
 A stricter antenna deck on run 19's GDS
 ---------------------------------------
 

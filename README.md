@@ -19,7 +19,7 @@ in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-**Release 1.0 is commit ea37bc8, signed off.** Run 20 (`runs/20_release.rst`)
+**Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
 is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
 build folder: every stage to GDS (2 h 41 min of stage time), the hand-off
 views, and the sign-off command with the project's own checks beside it, in
