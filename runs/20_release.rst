@@ -166,7 +166,7 @@ The record
 ``signoff run signoff/sadr_eq.toml --record --only
 bench,size,placement,routing,power,ir,slack,clocks,electrical,constrained,exceptions,sdc,corners,parasitics,rebuilt,record
 --out build/signoff/record20 -j 12`` on run 20's build folder, from the
-release commit's checkout, ran from 23:37 to 23:57 UTC and ended::
+release commit's checkout, ran from 23:35 to 23:55 UTC and ended::
 
     SIGNOFF PARTIAL sadr_eq (not signed off): 15 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, levels, goals, faults
 
