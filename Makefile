@@ -183,6 +183,7 @@ clean-flow:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/layout.mk
+-include eco/eco1.mk
 
 # Every level from a clean checkout to GDS, then the sign-off command and, beside it, the project's own checks,
 # which read the same final database and take a few threads each.
