@@ -116,8 +116,72 @@ clock chains added to the tree stage (plan, Timing budget).
        are scan flops that ``scan_mode`` does not hold, so a shifted pattern can
        change ``A_BIST_EN`` while ``A_MEN`` is high at an SRAM clock edge. The
        Liberty views have no timing arc for ``A_BIST_EN``, so timing cannot show
-       it; whether the macro is harmed was not shown.
+       it.
      - low
-     - none yet: the RTL is frozen, and no test has shown an effect. The macro
-       contents are not used in scan test.
-     - none; listed as open in the README
+     - ECO 1 (release 1.1): ``A_BIST_EN`` of every macro is ``bist_en & ~scan_mode``,
+       one gate behind the ``bist_en`` register. Release 1.0 keeps the finding.
+     - the scan shift simulation with capture cycles and the macros' pin rule,
+       which fails on release 1.0's final database and passes on the ECO's; bench
+       run ``test=bist_scan_mode``
+
+ECO 1
+-----
+
+The ECO (plan, section "ECO 1 after release 1.0") was read once more against
+the requirements and the released design for faults in operation, mode changes
+and budgets. Its rows are E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Holding ``A_MEN`` and ``A_BIST_MEN`` low in ``scan_mode``, the first idea,
+       breaks functional operation with ``scan_mode`` high and ``scan_en`` low: a
+       table write, a core reset and a read-back return stale data, a burst is
+       not stored, and the bench's ``scan_reset`` run fails.
+     - high
+     - Only ``A_BIST_EN`` is gated, which is all the datasheet rule needs. The
+       tester changes ``scan_mode`` only with both clocks stopped and both resets
+       low, and memory test needs ``scan_mode`` low.
+     - bench run ``test=scan_reset`` on the ECO's RTL and both netlists; bench run
+       ``test=bist_scan_mode``
+   * - E2
+     - A scan shift simulation with the kit's macro models, the bench's pin rule
+       unarmed and ``scan_en`` high throughout cannot fail on release 1.0.
+     - medium
+     - The simulation uses the bench's macro models with the rule armed from
+       time 0 and a capture cycle after each load, and must fail on release
+       1.0's database, naming a macro.
+     - the scan shift simulation in ``make signoff``, on both databases
+   * - E3
+     - With ``scan_mode`` held at 0 in equivalence and release 1.0's synthesis as
+       the reference, the patched logic equals 1.0, so a gate wired to the wrong
+       port would pass.
+     - medium
+     - The ECO's sign-off holds only ``scan_en`` and compares against a synthesis
+       of the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` on the ECO's configuration
+   * - E4
+     - ``make signoff`` at 4 h 59 min gains a route, a GDS stream and a second
+       synthesis in series and overruns 5 hours.
+     - medium
+     - The patched synthesis runs beside the back end, the ECO routes only the
+       nets that it touches, and the budget is 5 h 30 min with the kit's extra
+       DRC rules kept.
+     - stage times in release 1.1's run record
+   * - E5
+     - A gate put in front of an SRAM pin leaves the routed diode on the old net,
+       and the static ``scan_mode`` net gets no slew repair or report, since it
+       is constant in every mode.
+     - low
+     - Every new net into an SRAM pin has a diode, and every net that the ECO
+       adds or loads keeps a fanout of at most 8. The stage reports the slew of
+       the ``scan_mode`` nets with their case analysis removed and stops on any
+       pin over a slew or capacitance limit.
+     - the ECO stage's class counts and slew report in its log

@@ -278,7 +278,9 @@ of each reset is given in "Sadr-EQ interface", section "Resets".
 Memory test
 -----------
 
-The memory test runs March C- on all seven macros at once at the core clock.
+The memory test runs March C- on all seven macros at once at the core clock,
+with ``scan_mode`` low. From release 1.1 on, a test started with ``scan_mode``
+high never reaches the macros and sets every bit of ``bist_fail``.
 
 #. Raise ``bist_mode``. West words are dropped and ``out_valid`` stays low.
 #. Raise ``bist_start``, whose rising level starts the test. The bench
@@ -288,8 +290,10 @@ The memory test runs March C- on all seven macros at once at the core clock.
    run 19's sign-off command, on the RTL and on both netlists.
 #. Read ``bist_fail[6:0]``, one sticky bit per macro in the order given in
    "Sadr-EQ interface", section "Memory test".
-#. Lower ``bist_mode``, then apply a core reset and load the coefficient
-   table, since the test overwrites every macro.
+#. Lower ``bist_mode``. ``bist_fail`` is clear after the 13th core clock
+   edge that samples it low.
+#. Apply a core reset and load the coefficient table, since the test
+   overwrites every macro.
 
 Scan
 ----
@@ -315,6 +319,23 @@ chain  clock       scan in      scan out      flip-flops
 The lengths are those of the scan shift simulation (``make scan-sim``) on
 run 19's final database, 9,072 flip-flops in all, and run 19 stitched the
 same chains as run 13. A load or unload of every chain takes 1,251 shifts.
+
+The tester keeps ``scan_mode`` static within a test and runs the scan test as
+follows.
+
+#. Stop both clocks, hold ``core_rst_n`` and ``smp_rst_n`` low, keep
+   ``bist_mode`` low, and raise ``scan_mode``.
+#. Release both resets. Shift with ``scan_en`` high and capture with
+   ``scan_en`` low, both clocks at 40 ns.
+#. Stop both clocks, hold both resets low, and lower ``scan_mode``.
+#. Release both resets, which ends the core reset that must follow scan
+   test, and load the coefficient table, since shift writes the macros at
+   random through their functional port.
+
+From release 1.1 on, ``A_BIST_EN`` of every macro is held low while
+``scan_mode`` is high, so no pattern can switch a macro between its ports
+beside an access, which the SRAM datasheet forbids. Release 1.0 lacks this
+hold, and its scan patterns can break that rule.
 
 Antenna diodes and fill
 -----------------------

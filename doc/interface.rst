@@ -254,6 +254,17 @@ Either reset clears both pointers of the crossing FIFO. The core side sees the
 sample-domain reset two core cycles before the cleared write pointer, so no
 stale FIFO word is ever read as new data.
 
+Scan test
+---------
+
+``scan_mode`` is static. The tester changes it only while both clocks are
+stopped and both resets are low. With ``scan_mode`` high the BIST port of every
+macro is disabled (``A_BIST_EN`` held low), so no shifted or captured pattern
+can switch a macro between its ports beside an access. Shift still writes the
+macros at random through their functional port, so a core reset and a table
+load must follow scan test. Release 1.0 lacks the ``A_BIST_EN`` hold, and
+release 1.1 adds it.
+
 Memory test
 -----------
 
@@ -262,7 +273,9 @@ no functional access reaches a macro. A rising level on ``bist_start`` with
 ``bist_mode`` high runs a march test (March C-, all-zero and all-one data) on
 all seven macros at the core clock. ``bist_done`` rises when the test has
 ended and stays high until ``bist_mode`` falls. ``bist_fail`` bit *i* is set if
-macro *i* returned a wrong word, and is kept until ``bist_mode`` falls.
+macro *i* returned a wrong word, and is kept until ``bist_mode`` falls. Counting
+the first ``core_clk`` edge that samples ``bist_mode`` low as edge 1,
+``bist_done`` is low after edge 2 and ``bist_fail`` is clear after edge 13.
 
 ===  ===================
 bit  macro
@@ -277,5 +290,12 @@ bit  macro
 ===  ===================
 
 The test overwrites every macro, the coefficient table included. A core reset
-and a table load must follow every test. A burst whose schedule is running
+and a table load must follow every test.
+
+Memory test needs ``scan_mode`` low. Started with ``scan_mode`` high, the
+controller runs its march to ``bist_done``, but the BIST port of every macro is
+disabled and no macro is written. Each wrapper then compares the word that its
+macro last read and still holds with both the all-zero and the all-one reads
+of the march, so every bit of ``bist_fail`` is set by ``bist_done``, whatever
+the macros hold, and the result says nothing about the macros. A burst whose schedule is running
 when ``bist_mode`` rises is lost.

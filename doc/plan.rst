@@ -407,3 +407,44 @@ Synthesis keeps every module as a level of hierarchy. Dissolving the modules
 inside the units saves up to 19,000 cells, but it lets synthesis share the
 estimator's parallel subtracts and fold the multipliers' carry-select adders,
 and the clock is then missed by about 0.55 ns at global route (run 09).
+
+ECO 1
+-----
+
+Release 1.1 changes release 1.0 in one place. ``A_BIST_EN`` of every macro is
+``bist_en & ~scan_mode``, so it is low and cannot change while ``scan_mode`` is
+high, in shift and in capture. ``A_MEN``, ``A_BIST_MEN`` and their timing are
+untouched, so with ``scan_mode`` high and ``scan_en`` low the block still works
+as in functional mode, and shift still writes the macros at random.
+``A_BIST_EN`` has no timing arc and ``scan_mode`` is held by case analysis in
+every mode, so the change adds no timed path.
+
+Release 1.0's RTL, bench and flow scripts are kept, and ``make`` still rebuilds
+its final database. The RTL and test changes are patches in ``eco/``, applied
+by ``make eco1-src`` to a copy in the build folder. The ECO stage
+(``eco/eco1.tcl``) works on release 1.0's ``9_eco.odb``. It finds the
+``A_BIST_EN`` pins and the register behind them by query and puts one
+``sg13g2_and2_2`` behind the register, ahead of the buffers that lead to the
+macros. Its second input is the inverse of ``scan_mode`` that the core reset
+synchronizer's bypass already makes, from the nearest inverter on the
+``scan_mode`` port buffer's net, whose fanout then rises from 1 to 2. An
+and-not gate (``sg13g2_nor2b_2``) on the ``scan_mode`` net would need no inverse,
+but its pull-up is too weak for the tree that the register drove (0.16 pF),
+and it gave 1.44 ns of slew at the coefficient table's pin against its 1 ns
+limit in a first trial. The new net takes the coefficient table's pin and
+its diode, so no new diode is needed. The gate goes into a free site, no
+start cell moves, and only the three touched nets (``bist_en``, the
+inverse's net and the gate's output) are routed again.
+
+=====================  ==========
+ECO figure             planned
+=====================  ==========
+cells added            1
+nets rerouted          3
+start cells moved      0
+=====================  ==========
+
+The ECO has its own sign-off configuration with the block's limits, a
+synthesis of the patched RTL as the reference for equivalence, and
+``[frozen]`` on ports, pins, pin order, outline, clock tree and placement
+against release 1.0's database.

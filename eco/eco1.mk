@@ -6,7 +6,7 @@ ECO1_BUILD ?= $(BUILD)/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1 eco1-synth eco1-bench eco1-bench-negative
 
 # the patched copy of rtl/, tb/ and the scan shift simulation, made again when a patch or a patched file changes
 $(ECO1_SRC)/stamp: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/* scripts/scan_sim/*)
@@ -20,3 +20,37 @@ $(ECO1_SRC)/stamp: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models
 	touch $@
 
 eco1-src: $(ECO1_SRC)/stamp
+
+# the ECO stage, on release 1.0's final database
+$(BACKEND_STAMPS)/eco1: FORCE
+	@$(PYTHON) flow/stamp.py $@ eco/eco1.tcl flow/backend.tcl
+
+$(BACKEND_RESULTS)/10_eco1.odb $(BACKEND_RESULTS)/10_eco1.def &: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_STAMPS)/eco1
+	$(BACKEND_STAGE) eco/eco1.tcl 2>&1 | tee $(BACKEND_LOGS)/10_eco1.log; $(call CHECK_LOG,$(BACKEND_LOGS)/10_eco1.log)
+
+eco1: $(BACKEND_RESULTS)/10_eco1.gds
+
+# synthesis of the patched RTL in a build folder of its own, for equivalence against the ECO's netlist
+eco1-synth: $(ECO1_SRC)/stamp
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO1_BUILD)/flow RELEASE_DIR=$(ECO1_BUILD)/release RTL_DIR=$(ECO1_SRC)/rtl
+
+# the bench on the patched RTL, and the patched bench on release 1.0's RTL, where the memory test in scan_mode
+# must fail on A_BIST_EN
+comma := ,
+ECO1_BENCH_RUNS = $(subst test=scan_reset$(comma)seed=9,test=scan_reset$(comma)seed=9$(comma)then=bist_scan_mode,$(BENCH_RUNS))
+
+eco1-bench: $(ECO1_SRC)/stamp
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO1_BUILD)/bench BENCH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv)" \
+	  BENCH_TB=$(ECO1_SRC)/tb/sadr_eq_tb.sv BENCH_PKG=$(ECO1_SRC)/tb/sadr_macro_pkg.sv \
+	  BENCH_MODELS="$$(ls $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/models/*.sv)" BENCH_RUNS="$(ECO1_BENCH_RUNS)"
+
+eco1-bench-negative: $(ECO1_SRC)/stamp
+	@echo "eco1-bench-negative: the memory test in scan_mode on release 1.0's RTL must fail on A_BIST_EN"
+	@mkdir -p $(ECO1_BUILD)/bench_negative
+	$(BENCH_VERILATOR) -Mdir $(ECO1_BUILD)/bench_negative/obj $(RTL) $(BENCH_SRAM) \
+	  $$(ls $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/models/*.sv) $(ECO1_SRC)/tb/sadr_macro_pkg.sv \
+	  $(ECO1_SRC)/tb/sadr_eq_tb.sv > $(ECO1_BUILD)/bench_negative/build.log 2>&1 || { tail -n 30 $(ECO1_BUILD)/bench_negative/build.log; exit 1; }
+	$(ECO1_BUILD)/bench_negative/obj/Vsadr_eq_tb +test=bist_scan_mode +seed=10 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO1_BUILD)/bench_negative/run.log 2>&1 || true
+	grep -q "^BENCH FAIL" $(ECO1_BUILD)/bench_negative/run.log
+	grep -m 1 "A_BIST_EN is 1 at .* where it must stay low" $(ECO1_BUILD)/bench_negative/run.log

@@ -184,9 +184,11 @@ branches covered            638 of 638            644 of 644
 ==========================  ====================  ====================
 
 The draw did not change, and only 15 and 106 changed their verdict. Before,
-6 points of the compare lines were excluded. The run on 870e4d9 ended::
+6 points of the compare lines were excluded. The run on 870e4d9 ended as
+below. Its lock check gave N/A, since that work tree had no lock folder beside
+it, so the lock was not compared in this run. The tool's line for it named
+the missing folder's path and is left out here::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 3 s
     PASS  bench        16 of 16 items passed, 226 s
     PASS  coverage     4 of 4 items passed, 315 s
