@@ -217,7 +217,7 @@ signoff:
 	$(MAKE) signoff-run $(ECO1_VARS) & run=$$!; \
 	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/10_eco1.odb || status=1; \
 	$(MAKE) reset-sim reset-sim-negative $(ECO1_VARS) RESET_NETLIST=$(RESULTS)/10_eco1.v || status=1; \
-	$(MAKE) eco1-scan-sim $(ECO1_VARS) || status=1; \
+	$(MAKE) eco1-scan-sim eco1-scan-sim-negative eco1-scan-sim-release $(ECO1_VARS) || status=1; \
 	$(MAKE) measure-layout measure-layout-negative $(ECO1_VARS) LAYOUT_DB=$(RESULTS)/10_eco1.odb || status=1; \
 	$(MAKE) check-abstract check-abstract-negative $(ECO1_VARS) || status=1; \
 	$(MAKE) check-model check-model-negative $(ECO1_VARS) || status=1; \

@@ -6,7 +6,7 @@ ECO1_BUILD ?= $(BUILD)/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco1-src eco1 eco1-synth eco1-bench eco1-bench-negative
+.PHONY: eco1-src eco1 eco1-synth eco1-bench eco1-bench-negative eco1-scan-sim eco1-scan-sim-negative eco1-scan-sim-release
 
 # the patched copy of rtl/, tb/ and the scan shift simulation, made again when a patch or a patched file changes
 $(ECO1_SRC)/stamp: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/* scripts/scan_sim/*)
@@ -40,17 +40,36 @@ comma := ,
 ECO1_BENCH_RUNS = $(subst test=scan_reset$(comma)seed=9,test=scan_reset$(comma)seed=9$(comma)then=bist_scan_mode,$(BENCH_RUNS))
 
 eco1-bench: $(ECO1_SRC)/stamp
-	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO1_BUILD)/bench BENCH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv)" \
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO1_BUILD)/bench BENCH_RTL="$$(echo $(ECO1_SRC)/rtl/*.sv)" \
 	  BENCH_TB=$(ECO1_SRC)/tb/sadr_eq_tb.sv BENCH_PKG=$(ECO1_SRC)/tb/sadr_macro_pkg.sv \
-	  BENCH_MODELS="$$(ls $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/models/*.sv)" BENCH_RUNS="$(ECO1_BENCH_RUNS)"
+	  BENCH_MODELS="$$(echo $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/models/*.sv)" BENCH_RUNS="$(ECO1_BENCH_RUNS)"
 
 eco1-bench-negative: $(ECO1_SRC)/stamp
 	@echo "eco1-bench-negative: the memory test in scan_mode on release 1.0's RTL must fail on A_BIST_EN"
 	@mkdir -p $(ECO1_BUILD)/bench_negative
 	$(BENCH_VERILATOR) -Mdir $(ECO1_BUILD)/bench_negative/obj $(RTL) $(BENCH_SRAM) \
-	  $$(ls $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/models/*.sv) $(ECO1_SRC)/tb/sadr_macro_pkg.sv \
+	  $$(echo $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/models/*.sv) $(ECO1_SRC)/tb/sadr_macro_pkg.sv \
 	  $(ECO1_SRC)/tb/sadr_eq_tb.sv > $(ECO1_BUILD)/bench_negative/build.log 2>&1 || { tail -n 30 $(ECO1_BUILD)/bench_negative/build.log; exit 1; }
 	$(ECO1_BUILD)/bench_negative/obj/Vsadr_eq_tb +test=bist_scan_mode +seed=10 +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(ECO1_BUILD)/bench_negative/run.log 2>&1 || true
 	grep -q "^BENCH FAIL" $(ECO1_BUILD)/bench_negative/run.log
 	grep -m 1 "A_BIST_EN is 1 at .* where it must stay low" $(ECO1_BUILD)/bench_negative/run.log
+
+# The scan shift simulation of the patch arms the macros' pin rule and captures after every load. It must pass
+# on the ECO's database, break on a chain with a link tied low, and fail on release 1.0's database on the
+# datasheet rule itself, naming a macro.
+ECO1_SCAN_SIM = $(PYTHON) $(ECO1_SRC)/scripts/scan_sim/scan_sim.py
+
+eco1-scan-sim: $(ECO1_SRC)/stamp
+	$(ECO1_SCAN_SIM) $(RESULTS)/10_eco1.odb --out $(CHECKS_BUILD)/scan_sim/eco1
+
+eco1-scan-sim-negative: $(ECO1_SRC)/stamp
+	@echo "eco1-scan-sim-negative: a chain with one link tied low must fail"
+	$(ECO1_SCAN_SIM) $(RESULTS)/10_eco1.odb --out $(CHECKS_BUILD)/scan_sim/eco1_negative --negative
+
+eco1-scan-sim-release: $(ECO1_SRC)/stamp
+	@echo "eco1-scan-sim-release: release 1.0's database must fail on the datasheet rule at a named macro"
+	@mkdir -p $(CHECKS_BUILD)/scan_sim
+	! $(ECO1_SCAN_SIM) $(RESULTS)/9_eco.odb --out $(CHECKS_BUILD)/scan_sim/release10 \
+	  > $(CHECKS_BUILD)/scan_sim/release10.log 2>&1
+	grep -m 1 "datasheet rule: .*/u_macro A_BIST_EN . to . from edge" $(CHECKS_BUILD)/scan_sim/release10.log
