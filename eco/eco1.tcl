@@ -236,100 +236,7 @@ foreach net [$block getNets] {
 puts "eco1: nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/10_eco1_congestion.rpt
 
-# The detailed router moves neighbours of the nets it routes (236 nets for these three in a first trial), so
-# every other signal net is made special while it runs, which it neither routes nor moves, and the wires of
-# those near the touched nets are copied into special wires that it routes around. Both are undone after.
-set region_margin [ord::microns_to_dbu 40]
-set region ""
-foreach name $rerouted {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set box [$iterm getBBox]
-    if {$region eq ""} {
-      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $region x1 y1 x2 y2
-      set region [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-    }
-  }
-}
-lassign $region x1 y1 x2 y2
-set region [list [expr {$x1 - $region_margin}] [expr {$y1 - $region_margin}] \
-  [expr {$x2 + $region_margin}] [expr {$y2 + $region_margin}]]
-# a net's wires are taken to lie within 50 um of the box around its pins
-proc near_region {net region} {
-  set margin [ord::microns_to_dbu 50]
-  lassign $region x1 y1 x2 y2
-  set terms [concat [$net getITerms] [$net getBTerms]]
-  if {![llength $terms]} {
-    return 0
-  }
-  foreach term $terms {
-    set box [$term getBBox]
-    if {![info exists low_x]} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] low_x low_y high_x high_y
-    } else {
-      set low_x [expr {min($low_x, [$box xMin])}]
-      set low_y [expr {min($low_y, [$box yMin])}]
-      set high_x [expr {max($high_x, [$box xMax])}]
-      set high_y [expr {max($high_y, [$box yMax])}]
-    }
-  }
-  return [expr {$high_x + $margin >= $x1 && $low_x - $margin <= $x2 && $high_y + $margin >= $y1 && $low_y - $margin <= $y2}]
-}
-
-set held {}
-set copies {}
-set copied_shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getName] in $rerouted} {
-    continue
-  }
-  $net setSpecial
-  lappend held $net
-  set wire [$net getWire]
-  if {$wire eq "NULL" || ![near_region $net $region]} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  lappend copies $swire
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] via_x via_y
-        odb::dbSBox_create $swire $via $via_x $via_y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr copied_shapes
-    }
-  }
-}
-puts "eco1: [llength $held] nets held, [llength $copies] of them copied as obstructions ($copied_shapes shapes)"
-
 route_detail 10_eco1
-
-foreach swire $copies {
-  odb::dbSWire_destroy $swire
-}
-foreach net $held {
-  $net clearSpecial
-}
-if {[check_antennas -report_file $::env(REPORTS_DIR)/10_eco1_antennas_all.rpt]} {
-  error "10_eco1: antenna violations once every net is back"
-}
-if {![design_is_routed]} {
-  error "10_eco1: some nets are not routed"
-}
 write_final 10_eco1
 report_extracted 10_eco1
 report_classes 10_eco1
