@@ -14,6 +14,12 @@ checkout with every database byte for byte equal to run 19's and the same
 views, and its sign-off command gave the same figures, so every figure here
 is also run 20's.
 
+ECO 1 (run 21) adds one gate to that layout and holds ``A_BIST_EN`` of every
+macro low while ``scan_mode`` is high. Its views are in ``views/eco1``. Their
+outline, pins and pin order are release 1.0's, and no timing value of its
+models moves by more than 1.2 ps (slow corner, at ``bist_done``), so the
+figures here hold for it too. Its scan test and memory test rules are below.
+
 Views
 -----
 

@@ -6,7 +6,7 @@ ECO1_BUILD ?= $(BUILD)/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco1-src eco1 eco1-synth eco1-bench eco1-bench-negative eco1-scan-sim eco1-scan-sim-negative eco1-scan-sim-release
+.PHONY: eco1-src eco1 eco1-synth eco1-bench eco1-bench-negative eco1-scan-sim eco1-scan-sim-negative eco1-scan-sim-release eco1-copy-views
 
 # the patched copy of rtl/, tb/ and the scan shift simulation, made again when a patch or a patched file changes
 $(ECO1_SRC)/stamp: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/* scripts/scan_sim/*)
@@ -73,3 +73,11 @@ eco1-scan-sim-release: $(ECO1_SRC)/stamp
 	! $(ECO1_SCAN_SIM) $(RESULTS)/9_eco.odb --out $(CHECKS_BUILD)/scan_sim/release10 \
 	  > $(CHECKS_BUILD)/scan_sim/release10.log 2>&1
 	grep -m 1 "datasheet rule: .*/u_macro A_BIST_EN . to . from edge" $(CHECKS_BUILD)/scan_sim/release10.log
+
+# the ECO's text views, committed beside release 1.0's
+eco1-copy-views:
+	@for name in $(TEXT_VIEWS); do \
+	  test -s $(FLOW_BUILD)/views_eco1/$$name || { echo "eco1-copy-views: $(FLOW_BUILD)/views_eco1/$$name is missing"; exit 1; }; \
+	done
+	mkdir -p views/eco1
+	cp $(addprefix $(FLOW_BUILD)/views_eco1/,$(TEXT_VIEWS)) views/eco1/

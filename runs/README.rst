@@ -30,4 +30,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 18   d6bc2c6     ECO, GDS         0.125    0.000     0.047   0         --     2,349,355 (61%)    18_one_round_flow
 19   2db3a78     clean, sign-off  0.060    0.000     0.056   0         clean  2,353,250 (61%)    19_margins_at_global_route
 20   ea37bc8     release 1.0      0.060    0.000     0.056   0         clean  2,353,250 (61%)    20_release
+21   760f2f7     ECO 1, sign-off  WNS21    0.000     HOLD21  --        DRC21  2,353,261 (61%)    21_eco1
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -19,6 +19,26 @@ in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
+**ECO 1 (release 1.1) is built and signed off on run 20's layout, with one goal
+open; release 1.1 itself is not yet made.** ECO 1 holds `A_BIST_EN` of every
+macro low while `scan_mode` is high (design review, row 13 and section
+"ECO 1"). Release 1.0's RTL, bench and flow scripts stay as they are: the RTL
+and test changes are patches in `eco/`, and the ECO stage (`eco/eco1.tcl`)
+works on release 1.0's final database. Run 21 (`runs/21_eco1.rst`) ran that
+stage on run 20's `9_eco.odb`, wrote the views of the result and ran the ECO's
+sign-off configuration (`signoff/sadr_eq_eco1.toml`) and the own checks on
+it. The clean `make signoff` that would make release 1.1, and `signoff run
+--release` on it, have not been run.
+
+| ECO figure | planned | run 21 |
+| --- | --- | --- |
+| cells added | 1 | 1 (`sg13g2_and2_2`), sign-off `frozen` figure |
+| start cells moved or removed | 0 | 0; ports, pins, pin order, outline, clock tree and placement unchanged (`frozen`, 6 of 6) |
+| nets rerouted | 3 | 236: the three nets that the gate changes, and 233 neighbours that the detailed router moved (open, in `signoff/pending`) |
+| setup slack, slow corner | | flow estimate +0.059 ns before and after |
+| hold slack, fast corner | | flow estimate +0.055 ns before and after |
+| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on run 21's database; fails on run 20's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
+
 **Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
 is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
 build folder: every stage to GDS (2 h 41 min of stage time), the hand-off
@@ -43,8 +63,8 @@ against its derived tolerance of 0.161 ns; one level-6 clock net runs round
 sample bank 1's east end, since the tree builder does not see the macros
 between a buffer and its sinks; four control mutants (20, 103, 107, 109)
 survive with an argument, not a proof; the design review's finding that
-`A_BIST_EN` may change during scan shift while `A_MEN` is high is not mended
-in the frozen RTL; and none of the 50 inputs carries an antenna diode inside
+`A_BIST_EN` may change during scan shift while `A_MEN` is high stands in
+release 1.0 and is mended by ECO 1 above; and none of the 50 inputs carries an antenna diode inside
 the block, which the integration notes leave to the chip.
 
 Global routing repairs slew and capacitance with 45% and 40% in hand, taken
@@ -98,6 +118,10 @@ the requirements against the latest measured figure and the run behind it.
   pins, supplies, clocks, port budgets, reset, memory test, scan and views.
 - `views/`: the committed text views (abstract, timing models, constraints, pin
   order), each naming the command that generated it.
+- `views/eco1/`: the same views of ECO 1's layout.
+- `eco/`: ECO 1, its patches to the RTL, bench and scan shift simulation,
+  its stage script, its make targets and the design file of its sign-off
+  configuration.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
@@ -116,15 +140,22 @@ release set-up with the standard library alone.
 benches, the release check and its negative case, `signoff run --only
 lock,design,bench,coverage,mutants`, the latency check at `LANES` 6 and 12, the
 flow through placement, `signoff run --early` on the placed database, the
-four-state reset simulation with its negative case, and the floorplan and scan
-check with its negative case. The last line counts the steps that passed and
-failed.
+four-state reset simulation with its negative case, the floorplan and scan
+check with its negative case, and, on the ECO's configuration, the patched
+copy (`make eco1-src`) and `signoff run --only lock,design,bench`. The last
+line counts the steps that passed and failed.
 
 ## Build
 
 | target | result |
 | --- | --- |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's own checks (shape list against the final database, reset and scan simulations on the final netlist, layout measurements), each with its negative case |
+| `make signoff` | release 1.0's database from a clean checkout with the synthesis of the patched RTL beside its back end, ECO 1 on it, the ECO's views, then the sign-off command on `signoff/sadr_eq_eco1.toml` and the project's own checks on the ECO's layout (shape list, reset simulation, the patched scan shift simulation on the ECO's and on release 1.0's database, layout measurements, abstract and timing models), each with its negative case |
+| `make signoff-1.0` | release 1.0 alone: everything to its final database and views, then the sign-off command on `signoff/sadr_eq.toml` and the own checks, as run 20 ran it |
+| `make eco1-src`, `make eco1-synth` | the copy of `rtl/`, `tb/` and the scan shift simulation with `eco/*.patch` applied (`build/eco1/src`), and its synthesis (`build/eco1/flow`) |
+| `make eco1` | ECO 1 on release 1.0's `9_eco.odb` (`eco/eco1.tcl`): the gate, its placement in a free site, the reroute of its nets, fill, extraction and GDS (`build/flow/results/10_eco1.gds`) |
+| `make eco1-bench`, `make eco1-bench-negative` | the bench on the patched RTL, and the memory test in `scan_mode` on release 1.0's RTL, which must fail |
+| `make eco1-scan-sim`, `make eco1-scan-sim-negative`, `make eco1-scan-sim-release` | the patched scan shift simulation on the ECO's database, with a broken chain link, and on release 1.0's database, which must fail on the datasheet rule |
+| `make views FINAL_STAGE=10_eco1 VIEWS_DIR=build/flow/views_eco1`, `make eco1-copy-views` | the ECO's views, and their copy into `views/eco1/` |
 | `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
