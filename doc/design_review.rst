@@ -121,8 +121,9 @@ clock chains added to the tree stage (plan, Timing budget).
      - ECO 1 (release 1.1): ``A_BIST_EN`` of every macro is ``bist_en & ~scan_mode``,
        one gate behind the ``bist_en`` register. Release 1.0 keeps the finding.
      - the scan shift simulation with capture cycles and the macros' pin rule,
-       which fails on release 1.0's final database and passes on the ECO's; bench
-       run ``test=bist_scan_mode``
+       which fails on release 1.0's final database and passes on the ECO's; the
+       bench's memory test in ``scan_mode`` (``+then=bist_scan_mode`` after the
+       ``scan_reset`` run), which fails on release 1.0's RTL
 
 ECO 1
 -----
@@ -149,8 +150,8 @@ and budgets. Its rows are E1 to E5.
      - Only ``A_BIST_EN`` is gated, which is all the datasheet rule needs. The
        tester changes ``scan_mode`` only with both clocks stopped and both resets
        low, and memory test needs ``scan_mode`` low.
-     - bench run ``test=scan_reset`` on the ECO's RTL and both netlists; bench run
-       ``test=bist_scan_mode``
+     - bench run ``test=scan_reset`` on the ECO's RTL and both netlists, followed
+       by the memory test in ``scan_mode``
    * - E2
      - A scan shift simulation with the kit's macro models, the bench's pin rule
        unarmed and ``scan_en`` high throughout cannot fail on release 1.0.

@@ -82,6 +82,16 @@ sign-off's ``frozen`` check counts 236 nets whose wires changed against the
 3 planned. That goal is open and listed in
 ``signoff/pending``.
 
+A probe on run 20's ``9_eco.odb`` with no change at all (fill taken out,
+an empty incremental global route, one detailed-route iteration at 6
+threads) gave the same picture: 558 violations, every one a Metal2 spacing
+between two nets, such as ``u_sample_buffer/bank0_rdata[19]`` and ``net1443``
+beside sample bank 0. ``VDD`` and ``VSS`` are one side of 141 of them, and
+SRAM pin nets, some with the double-spacing rule of the routing stage, are
+frequent among the rest. The sign-off's routing and DRC checks pass the
+same wiring, so these are the detailed router's own reading of release
+1.0's layout. Its cause was not found.
+
 Holding every other net was tried and did not work in the time that this
 run had:
 
@@ -98,15 +108,60 @@ run had:
   its first iteration, so it was stopped.
 
 The stage took 2,046 s at 12 threads, beside the synthesis of the patched
-RTL; the three trials above took 405 s to 25 min each and were stopped.
+RTL; the three trials above ran 405 s to about 25 min each.
 
 Sign-off of the ECO
 -------------------
 
 ``signoff run signoff/sadr_eq_eco1.toml`` (``-j 8``) on run 20's build folder
-with the ECO's database, GDS and views, started at 05:11 UTC:
+with the ECO's database, GDS and views, started at 05:11 UTC. It ran for 2 h 32 min (its DRC 9,121 s, with the machine shared) and ended
+``SIGNOFF FAIL`` with 30 checks passed, ``levels`` and ``faults`` not
+applicable, and two failed::
 
-SIGNOFF_LINES
+    PASS  equiv        6 of 6 items passed, 622 s
+    PASS  frozen       6 of 6 items passed, 1394 s
+    PASS  slack        60 of 60 items passed, 1048 s
+    PASS  electrical   28 of 28 items passed, 983 s
+    PASS  rtl          6 of 6 items passed, 2326 s
+    PASS  lvs          12 of 12 items passed, 3121 s
+    PASS  drc          3 of 3 items passed, 9121 s
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 236 (at most 3)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sadr_eq_eco1: run once with --record, and commit it
+    SIGNOFF FAIL sadr_eq_eco1 (not signed off): 30 passed; failed: goals, record; not applicable: levels, faults
+
+The other passes were lock, rebuilt (8 of 8), design, size, placement, bench
+(16 of 16), structure, antenna, coverage, grid, macros, crossings,
+parasitics, corners, clocks, constrained, exceptions, sdc, power, routing,
+gatesim (24 of 24), ir and mutants. The ``frozen`` figures were
+``cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=236``. Slack against release 1.0 (run 20's sign-off), in ns:
+
+=============================  =========  ==========
+figure                         run 20     run 21
+=============================  =========  ==========
+setup, func, slow corner       +0.0596    +0.0596
+setup, func, fast corner       +3.1478    +3.1477
+hold, func, slow corner        +0.1760    +0.1760
+hold, func, fast corner        +0.0562    +0.0562
+=============================  =========  ==========
+
+``signoff run signoff/sadr_eq_eco1.toml --record --only
+bench,size,placement,routing,power,ir,slack,clocks,electrical,constrained,exceptions,sdc,corners,parasitics,rebuilt,frozen,goals,record``
+(``-j 10``, 21 min 53 s, 07:48 to 08:10 UTC) then wrote the ECO's 18 figures
+to ``runs/signoff.csv`` under ``sadr_eq_eco1``, with release 1.0's rows left as
+they were, and read the pending row on the goal::
+
+    OPEN  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 236 (at most 3) [open: 236 against the planned 3: ...]
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL sadr_eq_eco1 (not signed off): 16 passed; open: goals; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, macros, grid, antenna, drc, lvs, levels, faults
+
+So on this layout every check of the ECO's configuration has passed in one
+of the two runs, except the goal on rerouted nets, which is open, and the
+record check, which has not yet compared the ECO's figures. No whole run has
+ended ``SIGNOFF OPEN`` or ``SIGNOFF PASS`` on it.
 
 The ECO configuration includes the block's locked limits, compares against a
 synthesis of the patched RTL (``make eco1-synth``, 257 s at 4 threads, 113,238

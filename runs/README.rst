@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the figures of
-run 20's layout (equal to run 19's), written by ``signoff run --record
---only`` on run 20's build folder; ``make signoff`` and ``--release`` do not
-record. Slack at the slow corner in ns; hold at the fast corner; overflow
+run 20's layout (equal to run 19's) under ``sadr_eq``, and those of run 21's
+ECO layout under ``sadr_eq_eco1``, each written by ``signoff run --record
+--only`` on that run's build folder; ``make signoff`` and ``--release`` do
+not record. Slack at the slow corner in ns; hold at the fast corner; overflow
 from global routing; DRC from the sign-off deck.
 
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================
@@ -30,5 +31,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 18   d6bc2c6     ECO, GDS         0.125    0.000     0.047   0         --     2,349,355 (61%)    18_one_round_flow
 19   2db3a78     clean, sign-off  0.060    0.000     0.056   0         clean  2,353,250 (61%)    19_margins_at_global_route
 20   ea37bc8     release 1.0      0.060    0.000     0.056   0         clean  2,353,250 (61%)    20_release
-21   760f2f7     ECO 1, sign-off  WNS21    0.000     HOLD21  --        DRC21  2,353,261 (61%)    21_eco1
+21   760f2f7     ECO 1, sign-off  0.060    0.000     0.056   --        clean  2,353,261 (61%)    21_eco1
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -27,7 +27,10 @@ and test changes are patches in `eco/`, and the ECO stage (`eco/eco1.tcl`)
 works on release 1.0's final database. Run 21 (`runs/21_eco1.rst`) ran that
 stage on run 20's `9_eco.odb`, wrote the views of the result and ran the ECO's
 sign-off configuration (`signoff/sadr_eq_eco1.toml`) and the own checks on
-it. The clean `make signoff` that would make release 1.1, and `signoff run
+it. That sign-off passed 30 checks, `frozen`, `equiv`, `rtl`, `slack`, `drc`
+(with the kit's extra rules) and `lvs` among them, and failed the goal on
+rerouted nets and the record check, which had no figures for the ECO yet.
+The clean `make signoff` that would make release 1.1, and `signoff run
 --release` on it, have not been run.
 
 | ECO figure | planned | run 21 |
@@ -35,8 +38,10 @@ it. The clean `make signoff` that would make release 1.1, and `signoff run
 | cells added | 1 | 1 (`sg13g2_and2_2`), sign-off `frozen` figure |
 | start cells moved or removed | 0 | 0; ports, pins, pin order, outline, clock tree and placement unchanged (`frozen`, 6 of 6) |
 | nets rerouted | 3 | 236: the three nets that the gate changes, and 233 neighbours that the detailed router moved (open, in `signoff/pending`) |
-| setup slack, slow corner | | flow estimate +0.059 ns before and after |
-| hold slack, fast corner | | flow estimate +0.055 ns before and after |
+| setup slack, slow corner | >= 0 | +0.0596 ns before (run 20 sign-off) and after (run 21 sign-off) |
+| setup slack, fast corner | >= 0 | +3.1478 ns before, +3.1477 ns after |
+| hold slack, slow corner | >= 0 | +0.1760 ns before and after |
+| hold slack, fast corner | >= 0 | +0.0562 ns before and after |
 | scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on run 21's database; fails on run 20's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
 
 **Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
