@@ -46,7 +46,7 @@ stage now uses ``sg13g2_and2_2``, whose drive matches the register's, with
 ``~scan_mode`` taken from the nearest inverter on the ``scan_mode`` net, which
 the core reset synchronizer's bypass already has (``u_core_rst_sync/_4_``,
 170 um away). That net's fanout goes from 1 to 2. The gate lands at
-(793.92, 226.80) um, 5.8 um from the register, and no new diode is needed,
+(793.92, 226.80) um, 5.3 um west of the register, and no new diode is needed,
 since the coefficient table's diode moves with its pin. Lines from the stage's
 log::
 
@@ -83,8 +83,9 @@ sign-off's ``frozen`` check counts 236 nets whose wires changed against the
 ``signoff/pending``.
 
 A probe on run 20's ``9_eco.odb`` with no change at all (fill taken out,
-an empty incremental global route, one detailed-route iteration at 6
-threads) gave the same picture: 558 violations, every one a Metal2 spacing
+an empty incremental global route, detailed routing at 6 threads stopped
+after its second iteration) gave the same picture: 558 violations after the
+first iteration, every one a Metal2 spacing
 between two nets, such as ``u_sample_buffer/bank0_rdata[19]`` and ``net1443``
 beside sample bank 0. ``VDD`` and ``VSS`` are one side of 141 of them, and
 SRAM pin nets, some with the double-spacing rule of the routing stage, are

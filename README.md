@@ -19,8 +19,8 @@ in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-**ECO 1 (release 1.1) is built and signed off on run 20's layout, with one goal
-open; release 1.1 itself is not yet made.** ECO 1 holds `A_BIST_EN` of every
+**ECO 1 (release 1.1) is built and checked on run 20's layout, but not signed
+off: one goal is open, and release 1.1 itself is not yet made.** ECO 1 holds `A_BIST_EN` of every
 macro low while `scan_mode` is high (design review, row 13 and section
 "ECO 1"). Release 1.0's RTL, bench and flow scripts stay as they are: the RTL
 and test changes are patches in `eco/`, and the ECO stage (`eco/eco1.tcl`)
