@@ -201,6 +201,8 @@ signoff-1.0: check-release check-floorplan eco views
 
 # Release 1.1: release 1.0's database, with the synthesis of the patched RTL beside its back end, then ECO 1 on
 # it, the views of the ECO's layout, and its sign-off with the own checks beside it.
+.PHONY: signoff signoff-1.0
+
 ECO1_VARS = FINAL_STAGE=10_eco1 VIEWS_DIR=$(FLOW_BUILD)/views_eco1 SIGNOFF_CONFIG=signoff/sadr_eq_eco1.toml \
   SIGNOFF_OUT=$(BUILD)/signoff/eco1 CHECKS_BUILD=$(BUILD)/checks_eco1 ABSTRACT_BUILD=$(BUILD)/checks_eco1/abstract \
   MODEL_BUILD=$(BUILD)/checks_eco1/model LAYOUT_BUILD=$(BUILD)/checks_eco1/measure_layout
