@@ -203,9 +203,12 @@ signoff-1.0: check-release check-floorplan eco views
 # it, the views of the ECO's layout, and its sign-off with the own checks beside it.
 .PHONY: signoff signoff-1.0
 
+# The sign-off command takes 12 jobs here, against 8 for release 1.0, so that release 1.1's build with the ECO
+# stage added stays within its time; the own checks beside it take a few threads.
 ECO1_VARS = FINAL_STAGE=10_eco1 VIEWS_DIR=$(FLOW_BUILD)/views_eco1 SIGNOFF_CONFIG=signoff/sadr_eq_eco1.toml \
-  SIGNOFF_OUT=$(BUILD)/signoff/eco1 CHECKS_BUILD=$(BUILD)/checks_eco1 ABSTRACT_BUILD=$(BUILD)/checks_eco1/abstract \
-  MODEL_BUILD=$(BUILD)/checks_eco1/model LAYOUT_BUILD=$(BUILD)/checks_eco1/measure_layout
+  SIGNOFF_OUT=$(BUILD)/signoff/eco1 SIGNOFF_JOBS=12 CHECKS_BUILD=$(BUILD)/checks_eco1 \
+  ABSTRACT_BUILD=$(BUILD)/checks_eco1/abstract MODEL_BUILD=$(BUILD)/checks_eco1/model \
+  LAYOUT_BUILD=$(BUILD)/checks_eco1/measure_layout
 
 signoff:
 	@mkdir -p $(LOGS)

@@ -14,10 +14,13 @@ checkout with every database byte for byte equal to run 19's and the same
 views, and its sign-off command gave the same figures, so every figure here
 is also run 20's.
 
-ECO 1 (run 21) adds one gate to that layout and holds ``A_BIST_EN`` of every
+ECO 1 (run 22) adds one gate to that layout and holds ``A_BIST_EN`` of every
 macro low while ``scan_mode`` is high. Its views are in ``views/eco1``. Their
-outline, pins and pin order are release 1.0's, and no timing value of its
-models moves by more than 1.2 ps (slow corner, at ``bist_done``), so the
+outline, pins, pin order and constraints are release 1.0's. One timing value
+of its models moves by more than 1.3 ps: ``scan_out[1]``'s clock-to-output
+rise is up to 26 ps later at the slow corner (15 ps typical, 8.5 ps fast),
+since the ECO's new net to the coefficient table runs beside the output of
+that chain's last flip-flop and adds 4.7 fF of coupling to it. The other
 figures here hold for it too. Its scan test and memory test rules are below.
 
 Views

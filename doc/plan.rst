@@ -432,9 +432,20 @@ and-not gate (``sg13g2_nor2b_2``) on the ``scan_mode`` net would need no inverse
 but its pull-up is too weak for the tree that the register drove (0.16 pF),
 and it gave 1.44 ns of slew at the coefficient table's pin against its 1 ns
 limit in a first trial. The new net takes the coefficient table's pin and
-its diode, so no new diode is needed. The gate goes into a free site, no
-start cell moves, and only the three touched nets (``bist_en``, the
-inverse's net and the gate's output) are routed again.
+its diode, so no new diode is needed. The gate goes into the free site
+nearest the register over which no other net has Metal1 or Metal2, no start
+cell moves, and only the three touched nets (``bist_en``, the inverse's net
+and the gate's output) are routed again.
+
+The detailed router works over the whole design and, left to itself, also
+rewires neighbours of the nets that it routes: 233 other nets in run 21. So
+the three nets are routed in a session of their own
+(``eco/eco1_route.tcl``), read from the edited DEF, in which every other
+signal net is special and its wires are special wires: the routers route
+around them and change none. Only the three nets' wiring leaves that session;
+``eco/eco1_final.tcl`` copies it into the edited database (a database read
+back from the DEF would lose the netlist's hierarchy), checks each net's wire
+length against the routed one, and fills, extracts and reports.
 
 =====================  ==========
 ECO figure             planned

@@ -21,12 +21,19 @@ $(ECO1_SRC)/stamp: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models
 
 eco1-src: $(ECO1_SRC)/stamp
 
-# the ECO stage, on release 1.0's final database
+# the ECO stage, on release 1.0's final database: the edit (eco/eco1.tcl), the routing of the changed nets with
+# every other net held, in a session of its own read from the edited DEF (eco/eco1_route.tcl), and the routed
+# nets' wiring copied into the edited database, fill, extraction and the figures (eco/eco1_final.tcl)
+ECO1_SCRIPTS = eco/eco1.tcl eco/eco1_route.tcl eco/eco1_final.tcl eco/eco1_wires.tcl
+# the libraries of the routing session, which reads a DEF
+ECO1_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_LEFS)
 $(BACKEND_STAMPS)/eco1: FORCE
-	@$(PYTHON) flow/stamp.py $@ eco/eco1.tcl flow/backend.tcl
+	@$(PYTHON) flow/stamp.py $@ $(ECO1_SCRIPTS) flow/backend.tcl
 
 $(BACKEND_RESULTS)/10_eco1.odb $(BACKEND_RESULTS)/10_eco1.def &: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_STAMPS)/eco1
 	$(BACKEND_STAGE) eco/eco1.tcl 2>&1 | tee $(BACKEND_LOGS)/10_eco1.log; $(call CHECK_LOG,$(BACKEND_LOGS)/10_eco1.log)
+	$(call BACKEND_STAGE,ECO1_LEFS="$(ECO1_LEFS)" ECO1_DIR=$(abspath eco)) eco/eco1_route.tcl 2>&1 | tee $(BACKEND_LOGS)/10_eco1_route.log
+	$(call BACKEND_STAGE,ECO1_DIR=$(abspath eco)) eco/eco1_final.tcl 2>&1 | tee $(BACKEND_LOGS)/10_eco1_final.log; $(call CHECK_LOG,$(BACKEND_LOGS)/10_eco1_final.log)
 
 eco1: $(BACKEND_RESULTS)/10_eco1.gds
 

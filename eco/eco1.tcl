@@ -154,7 +154,6 @@ if {[llength [fanout_loads $inverse]] >= 8} {
 puts "eco1: scan_mode inverse from [[driver_of $inverse] getName] ([expr {$nearest / 1000.0}] um from the register)"
 
 remove_fillers
-global_route -start_incremental
 
 # the gate, A_BIST_EN = bist_en & ~scan_mode, beside the register
 set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] eco1_bist_en_gate]
@@ -194,6 +193,104 @@ foreach iterm [$gated getITerms] {
 }
 puts "eco1: $diodes new diodes"
 
+# The router keeps every other net's wires as they are (eco/eco1_route.tcl), so the gate goes to the free site
+# nearest the register over which no other net has a Metal1 or Metal2 wire or a via onto either; its pins on
+# Metal1 are then reachable. At the nearest free site of all, held Metal2 wires shorted two of its pins.
+set width [[$gate getMaster] getWidth]
+set reach_x [ord::microns_to_dbu 60]
+set reach_y [ord::microns_to_dbu 40]
+set window [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
+set low_layers [list [[ord::get_db_tech] findLayer Metal1] [[ord::get_db_tech] findLayer Metal2]]
+proc box_meets {box window} {
+  lassign $box x1 y1 x2 y2
+  lassign $window left bottom right top
+  return [expr {$x2 > $left && $x1 < $right && $y2 > $bottom && $y1 < $top}]
+}
+set blockages {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net eq $bist_en || $net eq $inverse || $net eq $gated} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set low [expr {[$via getBottomLayer] in $low_layers || [$via getTopLayer] in $low_layers}]
+      } else {
+        set low [expr {[$shape getTechLayer] in $low_layers}]
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$low && [box_meets $box $window]} {
+        lappend blockages $box
+      }
+    }
+  }
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {$inst eq $gate} {
+    continue
+  }
+  set box [$inst getBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[box_meets $box $window]} {
+    lappend occupied $box
+  }
+}
+proc clear_of {boxes window} {
+  foreach box $boxes {
+    if {[box_meets $box $window]} {
+      return 0
+    }
+  }
+  return 1
+}
+set best ""
+set margin [ord::microns_to_dbu 0.2]
+lassign $window x1 y1 x2 y2
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set row_box [$row getBBox]
+  set top [$row_box yMax]
+  if {$row_y < $y1 || $top > $y2} {
+    continue
+  }
+  set row_window [list $x1 $row_y $x2 $top]
+  set row_occupied [lmap box $occupied {expr {[box_meets $box $row_window] ? [list $box] : [continue]}}]
+  set row_occupied [concat {*}$row_occupied]
+  set wide_window [list $x1 [expr {$row_y - $margin}] $x2 [expr {$top + $margin}]]
+  set row_blockages [lmap box $blockages {expr {[box_meets $box $wide_window] ? [list $box] : [continue]}}]
+  set row_blockages [concat {*}$row_blockages]
+  set site [$row getSpacing]
+  for {set site_x [expr {max($row_x, $row_x + (($x1 - $row_x) / $site) * $site)}]} \
+      {$site_x + $width <= min($x2, [$row_box xMax])} {incr site_x $site} {
+    set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+    if {$best ne "" && $distance >= [lindex $best 0]} {
+      continue
+    }
+    if {[clear_of $row_occupied [list $site_x $row_y [expr {$site_x + $width}] $top]] &&
+        [clear_of $row_blockages [list [expr {$site_x - $margin}] [expr {$row_y - $margin}] \
+          [expr {$site_x + $width + $margin}] [expr {$top + $margin}]]]} {
+      set best [list $distance $site_x $row_y [$row getOrient]]
+    }
+  }
+}
+if {$best eq ""} {
+  error "eco1: no free site within reach of the register is clear of other nets' Metal1 and Metal2"
+}
+lassign $best distance site_x site_y orient
+$gate setOrient $orient
+$gate setLocation $site_x $site_y
+puts "eco1: gate site [expr {$distance / 1000.0}] um from the register, [llength $blockages] Metal1 and Metal2 shapes of other nets near it"
+
 # only new cells move: every start cell is locked while the rows are legalized
 set locked {}
 foreach inst [$block getInsts] {
@@ -208,6 +305,7 @@ foreach inst $locked {
 }
 global_connect
 check_placement -verbose
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]} {
@@ -216,10 +314,15 @@ foreach inst [$block getInsts] {
     }
   } else {
     puts "eco1: added $name [placement_of $inst]"
+    lappend added $name
   }
 }
+if {[lsearch -exact $added [$gate getName]] < 0 || [lindex [placement_of $gate] 1] != $site_x ||
+    [lindex [placement_of $gate] 2] != $site_y} {
+  error "eco1: the gate left its site"
+}
 
-# every net whose pins changed is routed again
+# every net whose pins changed loses its wires, to be routed again by eco/eco1_route.tcl
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -234,40 +337,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1: nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/10_eco1_congestion.rpt
 
-route_detail 10_eco1
-write_final 10_eco1
-report_extracted 10_eco1
-report_classes 10_eco1
-
-# cells added and nets rerouted, against the start database
-set added {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] && ![string match FILLER_* $name]} {
-    lappend added "$name [[$inst getMaster] getName]"
-  }
-}
-puts "eco1: [llength $added] cells added: [join $added {, }]"
-puts "eco1: [llength $rerouted] nets rerouted: [join $rerouted {, }]"
-
-# scan_mode is constant by case analysis in every mode, so neither repair nor sign-off sees its slew
-unset_case_analysis [get_ports scan_mode]
-foreach net [list [$port getNet] $scan_mode $inverse] {
-  foreach iterm [$net getITerms] {
-    if {![is_diode $iterm] && ![$iterm isOutputSignal]} {
-      report_slews [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
-report_slews [get_pins [$gate getName]/X]
-set report $::env(REPORTS_DIR)/10_eco1_free_scan_mode.txt
-report_check_types -max_slew -max_capacitance -violators > $report
-set source [open $report]
-set text [read $source]
-close $source
-puts $text
-if {[string match *VIOLATED* $text]} {
-  error "eco1: slew or capacitance over a limit with scan_mode free"
-}
+# the edited database for the routing session, and what the later sessions need to know of the edit
+write_db $::env(RESULTS_DIR)/10_eco1_edit.odb
+write_def $::env(RESULTS_DIR)/10_eco1_edit.def
+set facts [open $::env(RESULTS_DIR)/10_eco1_edit.tcl w]
+puts $facts "# written by eco/eco1.tcl"
+puts $facts [list set ::eco1_rerouted $rerouted]
+puts $facts [list set ::eco1_added $added]
+puts $facts [list set ::eco1_gate [$gate getName]]
+puts $facts [list set ::eco1_scan_nets [list [[$port getNet] getName] [$scan_mode getName] [$inverse getName]]]
+close $facts

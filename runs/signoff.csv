@@ -27,11 +27,11 @@ sadr_eq_eco1,core_area_um2,3.84815e+06
 sadr_eq_eco1,die_area_um2,3.93949e+06
 sadr_eq_eco1,excepted_endpoints,34696
 sadr_eq_eco1,exceptions,42
-sadr_eq_eco1,hold_slack_ns,0.056189
+sadr_eq_eco1,hold_slack_ns,0.056223
 sadr_eq_eco1,max_delays_ns,48.547
 sadr_eq_eco1,period_ns,8.547
-sadr_eq_eco1,power_mw,42.6875
-sadr_eq_eco1,setup_slack_ns,0.059571
+sadr_eq_eco1,power_mw,42.688
+sadr_eq_eco1,setup_slack_ns,0.059572
 sadr_eq_eco1,synth_cells,119132
 sadr_eq_eco1,timed_endpoints,90618
-sadr_eq_eco1,wire_length_um,5.52947e+06
+sadr_eq_eco1,wire_length_um,5.52957e+06
