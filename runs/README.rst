@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the figures of
-run 20's layout (equal to run 19's) under ``sadr_eq``, and those of run 21's
+run 20's layout (equal to run 19's) under ``sadr_eq``, and those of run 22's
 ECO layout under ``sadr_eq_eco1``, each written by ``signoff run --record
 --only`` on that run's build folder; ``make signoff`` and ``--release`` do
 not record. Slack at the slow corner in ns; hold at the fast corner; overflow
@@ -32,4 +32,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 19   2db3a78     clean, sign-off  0.060    0.000     0.056   0         clean  2,353,250 (61%)    19_margins_at_global_route
 20   ea37bc8     release 1.0      0.060    0.000     0.056   0         clean  2,353,250 (61%)    20_release
 21   760f2f7     ECO 1, sign-off  0.060    0.000     0.056   --        clean  2,353,261 (61%)    21_eco1
+22   8c5cf4e     ECO 1, figures   0.060    0.000     0.056   --        --     2,353,261 (61%)    22_eco1_held_nets
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

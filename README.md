@@ -19,30 +19,35 @@ in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-**ECO 1 (release 1.1) is built and checked on run 20's layout, but not signed
-off: one goal is open, and release 1.1 itself is not yet made.** ECO 1 holds `A_BIST_EN` of every
-macro low while `scan_mode` is high (design review, row 13 and section
-"ECO 1"). Release 1.0's RTL, bench and flow scripts stay as they are: the RTL
-and test changes are patches in `eco/`, and the ECO stage (`eco/eco1.tcl`)
-works on release 1.0's final database. Run 21 (`runs/21_eco1.rst`) ran that
-stage on run 20's `9_eco.odb`, wrote the views of the result and ran the ECO's
-sign-off configuration (`signoff/sadr_eq_eco1.toml`) and the own checks on
-it. That sign-off passed 30 checks, `frozen`, `equiv`, `rtl`, `slack`, `drc`
-(with the kit's extra rules) and `lvs` among them, and failed the goal on
-rerouted nets and the record check, which had no figures for the ECO yet.
-The clean `make signoff` that would make release 1.1, and `signoff run
---release` on it, have not been run.
+**ECO 1 (release 1.1) is built on run 20's layout and meets its goals, but
+no whole sign-off run has passed it yet, and release 1.1 is not yet made.**
+ECO 1 holds `A_BIST_EN` of every macro low while `scan_mode` is high (design
+review, row 13 and section "ECO 1"). Release 1.0's RTL, bench and flow
+scripts stay as they are: the RTL and test changes are patches in `eco/`,
+and the ECO stage (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_final.tcl`)
+works on release 1.0's final database and routes the three nets that it
+touches with every other net held. Run 22 (`runs/22_eco1_held_nets.rst`) ran
+that stage on run 20's `9_eco.odb`, wrote the views of the result and ran
+the ECO's sign-off configuration (`signoff/sadr_eq_eco1.toml`) with
+`--record` on the checks that give figures: 17 passed, `frozen`, `goals`,
+`slack`, `routing` and `rebuilt` among them, with nothing pending. Run 21
+(`runs/21_eco1.rst`) had run the whole sign-off command and the own checks
+on the stage's earlier form, whose whole-design detailed route moved 233
+neighbouring nets: 30 checks passed there (`equiv`, `rtl`, `drc` with the
+kit's extra rules and `lvs` among them), and the goal on rerouted nets
+failed. The clean `make signoff` that would make release 1.1, and `signoff
+run --release` on it, have not finished.
 
-| ECO figure | planned | run 21 |
+| ECO figure | planned | run 22 |
 | --- | --- | --- |
 | cells added | 1 | 1 (`sg13g2_and2_2`), sign-off `frozen` figure |
 | start cells moved or removed | 0 | 0; ports, pins, pin order, outline, clock tree and placement unchanged (`frozen`, 6 of 6) |
-| nets rerouted | 3 | 236: the three nets that the gate changes, and 233 neighbours that the detailed router moved (open, in `signoff/pending`) |
-| setup slack, slow corner | >= 0 | +0.0596 ns before (run 20 sign-off) and after (run 21 sign-off) |
-| setup slack, fast corner | >= 0 | +3.1478 ns before, +3.1477 ns after |
+| nets rerouted | 3 | 3 (`bist_en`, `u_core_rst_sync/_0_`, the gate's output); run 21: 236 |
+| setup slack, slow corner | >= 0 | +0.0596 ns before (run 20 sign-off) and after (run 22 record run) |
+| setup slack, fast corner | >= 0 | +3.1478 ns before and after |
 | hold slack, slow corner | >= 0 | +0.1760 ns before and after |
 | hold slack, fast corner | >= 0 | +0.0562 ns before and after |
-| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on run 21's database; fails on run 20's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
+| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passed on run 21's database, not yet run on run 22's; fails on run 20's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
 
 **Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
 is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
@@ -125,8 +130,8 @@ the requirements against the latest measured figure and the run behind it.
   order), each naming the command that generated it.
 - `views/eco1/`: the same views of ECO 1's layout.
 - `eco/`: ECO 1, its patches to the RTL, bench and scan shift simulation,
-  its stage script, its make targets and the design file of its sign-off
-  configuration.
+  its stage scripts (edit, routing with every other net held, last session),
+  its make targets and the design file of its sign-off configuration.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
@@ -157,7 +162,7 @@ line counts the steps that passed and failed.
 | `make signoff` | release 1.0's database from a clean checkout with the synthesis of the patched RTL beside its back end, ECO 1 on it, the ECO's views, then the sign-off command on `signoff/sadr_eq_eco1.toml` and the project's own checks on the ECO's layout (shape list, reset simulation, the patched scan shift simulation on the ECO's and on release 1.0's database, layout measurements, abstract and timing models), each with its negative case |
 | `make signoff-1.0` | release 1.0 alone: everything to its final database and views, then the sign-off command on `signoff/sadr_eq.toml` and the own checks, as run 20 ran it |
 | `make eco1-src`, `make eco1-synth` | the copy of `rtl/`, `tb/` and the scan shift simulation with `eco/*.patch` applied (`build/eco1/src`), and its synthesis (`build/eco1/flow`) |
-| `make eco1` | ECO 1 on release 1.0's `9_eco.odb` (`eco/eco1.tcl`): the gate, its placement in a free site, the reroute of its nets, fill, extraction and GDS (`build/flow/results/10_eco1.gds`) |
+| `make eco1` | ECO 1 on release 1.0's `9_eco.odb`: the gate and its placement in a free site (`eco/eco1.tcl`), the routing of its three nets with every other net held (`eco/eco1_route.tcl`), their copy into the edited database, fill, extraction (`eco/eco1_final.tcl`) and GDS (`build/flow/results/10_eco1.gds`) |
 | `make eco1-bench`, `make eco1-bench-negative` | the bench on the patched RTL, and the memory test in `scan_mode` on release 1.0's RTL, which must fail |
 | `make eco1-scan-sim`, `make eco1-scan-sim-negative`, `make eco1-scan-sim-release` | the patched scan shift simulation on the ECO's database, with a broken chain link, and on release 1.0's database, which must fail on the datasheet rule |
 | `make views FINAL_STAGE=10_eco1 VIEWS_DIR=build/flow/views_eco1`, `make eco1-copy-views` | the ECO's views, and their copy into `views/eco1/` |
