@@ -64,6 +64,13 @@ which loads both corners. The views' constraints, written with the slow
 corner alone, keep release 1.0's register, and the sign-off command, which
 reads one corner at a time, gives release 1.0's hold slack (below).
 
+The copy's checks were each seen to fail once, with the last session run by
+hand on copies of the routing session's DEF: with one Metal3 segment of the
+gate's output net taken out, it stopped with ``eco1: the copy of
+eco1_bist_en_macro differs from its routed wiring``; with ``MASK 1`` put into
+a path of ``bist_en``, with ``eco1: unknown via or keyword MASK in the routing
+of bist_en``.
+
 Figures
 -------
 
