@@ -225,7 +225,8 @@ Not done
   about 5 h 34 min (release 1.0's stages 2 h 41 min, ECO stage 34 min, views
   4 min, sign-off 2 h 14 min), over the 5 h 30 min budget unless the ECO
   stage's routing gets shorter.
-- The ``nets_rerouted`` goal (236 against 3).
+- The ``nets_rerouted`` goal (236 against 3); run 22 routes the three nets
+  with every other net held and reads 3.
 - The scan shift simulation was run with Verilator, which is two-state and
   starts every flip-flop at zero, with one seed; it sees pin values at clock
   edges only, and ``scan_mode`` is high throughout, so entering and leaving
