@@ -36,7 +36,13 @@ on the stage's earlier form, whose whole-design detailed route moved 233
 neighbouring nets: 30 checks passed there (`equiv`, `rtl`, `drc` with the
 kit's extra rules and `lvs` among them), and the goal on rerouted nets
 failed. The clean `make signoff` that would make release 1.1, and `signoff
-run --release` on it, have not finished.
+run --release` on it, have not finished: run 23
+(`runs/23_release_1_1_build.rst`), `make signoff NUM_CORES=12` from a clean
+checkout of 8c5cf4e, was still in its sign-off command when this was written,
+with every database equal to run 20's and run 22's, views equal to the
+committed ones, 29 checks passed (`lvs`, `equiv`, `rtl`, `gatesim`, `frozen`
+and `slack` among them), `drc`, `goals` and `record` not yet ended, and every
+own check passed with its negative case failing.
 
 | ECO figure | planned | run 22 |
 | --- | --- | --- |
@@ -47,7 +53,7 @@ run --release` on it, have not finished.
 | setup slack, fast corner | >= 0 | +3.1478 ns before and after |
 | hold slack, slow corner | >= 0 | +0.1760 ns before and after |
 | hold slack, fast corner | >= 0 | +0.0562 ns before and after |
-| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passed on run 21's database, not yet run on run 22's; fails on run 20's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
+| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on the ECO's database (run 23, equal to run 22's); fails on release 1.0's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
 
 **Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
 is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
