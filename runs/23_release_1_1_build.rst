@@ -1,5 +1,5 @@
-Run 23: clean build of release 1.1 (not finished at this record)
-================================================================
+Run 23: clean build of release 1.1 (stopped before its verdict)
+===============================================================
 
 ``make signoff NUM_CORES=12`` from a clean checkout of 8c5cf4e with an empty
 build folder, started at 10:13:44 UTC: release 1.0's stages from synthesis to
@@ -9,9 +9,12 @@ build folder, started at 10:13:44 UTC: release 1.0's stages from synthesis to
 CI run of the same commit (``.ci/run``, empty HOME, at lowest priority) ran
 beside its first 17 minutes and passed 14 of 14 in 1,046 s.
 
-This record was written while the sign-off command was still running (at
-14:05 UTC), so it holds what had ended by then. The run's verdict, its total
-time and the ``--release`` run on its build folder are not in it.
+The run was stopped at about 14:35 UTC, 4 h 21 min after its start, while
+two of the sign-off DRC check's KLayout runs were still running (its logs
+``extra0``, from 13:33 UTC, and ``back``, from 14:31 UTC), so it has no verdict and no total
+time, and no ``--release`` run was made on it. Run 24
+(``runs/24_release_1_1.rst``) is the same build again from a clean checkout.
+This record holds what had ended by 14:05 UTC.
 
 Stages
 ------
@@ -90,6 +93,9 @@ Time
 ----
 
 The stages to the ECO's views took about 2 h 58 min. The sign-off command
-had run about 53 min at the time of this record, with its DRC still running; in run 20
-the whole command took 8,054 s at 8 jobs. Whether the build ends within 5 h
-30 min is not known at this record.
+had run about 1 h 22 min when the run was stopped, with its DRC still
+running; in run 20 the whole command took 8,054 s. Of the DRC check's
+KLayout runs, three (``extra1``, ``extra2``, ``extra3``: 18, 16 and 33 min,
+one thread each) had ended with 0 violations; ``extra0`` and ``back``, and
+the DRC check as a whole, have no result from this run. The build folder was kept, and a DRC
+check alone ran on it later (run 24's record).

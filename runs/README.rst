@@ -33,5 +33,6 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 20   ea37bc8     release 1.0      0.060    0.000     0.056   0         clean  2,353,250 (61%)    20_release
 21   760f2f7     ECO 1, sign-off  0.060    0.000     0.056   --        clean  2,353,261 (61%)    21_eco1
 22   8c5cf4e     ECO 1, figures   0.060    0.000     0.056   --        --     2,353,261 (61%)    22_eco1_held_nets
-23   8c5cf4e     clean, ECO 1     --       --        --      0         --     2,353,261 (61%)    23_release_1_1_build
+23   8c5cf4e     clean, stopped   --       --        --      0         --     2,353,261 (61%)    23_release_1_1_build
+24   958e1a7     release 1.1      0.060    0.000     0.056   0         clean  2,353,261 (61%)    24_release_1_1
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

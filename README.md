@@ -19,41 +19,52 @@ in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-**ECO 1 (release 1.1) is built on run 20's layout and meets its goals, but
-no whole sign-off run has passed it yet, and release 1.1 is not yet made.**
-ECO 1 holds `A_BIST_EN` of every macro low while `scan_mode` is high (design
-review, row 13 and section "ECO 1"). Release 1.0's RTL, bench and flow
-scripts stay as they are: the RTL and test changes are patches in `eco/`,
-and the ECO stage (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_final.tcl`)
-works on release 1.0's final database and routes the three nets that it
-touches with every other net held. Run 22 (`runs/22_eco1_held_nets.rst`) ran
-that stage on run 20's `9_eco.odb`, wrote the views of the result and ran
-the ECO's sign-off configuration (`signoff/sadr_eq_eco1.toml`) with
-`--record` on the checks that give figures: 17 passed, `frozen`, `goals`,
-`slack`, `routing` and `rebuilt` among them, with nothing pending. Run 21
-(`runs/21_eco1.rst`) had run the whole sign-off command and the own checks
-on the stage's earlier form, whose whole-design detailed route moved 233
-neighbouring nets: 30 checks passed there (`equiv`, `rtl`, `drc` with the
-kit's extra rules and `lvs` among them), and the goal on rerouted nets
-failed. The clean `make signoff` that would make release 1.1, and `signoff
-run --release` on it, have not finished: run 23
-(`runs/23_release_1_1_build.rst`), `make signoff NUM_CORES=12` from a clean
-checkout of 8c5cf4e, was still in its sign-off command when this was written,
-with every database equal to run 20's and run 22's, views equal to the
-committed ones, 29 checks passed (`lvs`, `equiv`, `rtl`, `gatesim`, `frozen`
-and `slack` among them), `drc`, `goals` and `record` not yet ended, and every
-own check passed with its negative case failing.
+**Release 1.1 is commit 958e1a7 (tag `v1.1`): `signoff run
+signoff/sadr_eq_eco1.toml --release` ended `SIGNOFF PASS` on the build folder
+of a clean `make signoff`. That `make signoff` itself has no verdict yet.**
+Release 1.1 is release 1.0 with ECO 1, which holds `A_BIST_EN` of every
+macro low while `scan_mode` is high (design review, row 13 and section "ECO
+1"). Run 24 (`runs/24_release_1_1.rst`) is `make signoff NUM_CORES=12` from a
+clean checkout of 958e1a7 with an empty build folder: release 1.0's stages
+to its final database with the synthesis of the patched RTL beside them, the
+ECO stage and the ECO's views took 2 h 35 min, and every database has run
+23's MD5 sum (release 1.0's equal run 20's), with views equal to the
+committed `views/eco1`. Every own check passed with its negative case
+failing; the patched scan shift simulation fails on release 1.0's database
+at the datasheet rule itself. The release run on that build folder
+(46 min 45 s) passed 32 checks (`frozen` 6 of 6, `goals` 9 of 9, `slack`,
+`lvs`, `equiv`, `rtl`, `gatesim` and the kit's main DRC rules among them;
+levels and faults not applicable), with `signoff/pending` empty. `make
+signoff`'s own sign-off command, which runs the kit's extra DRC rules too,
+was killed by the kernel for want of memory after 3,265 s, while the
+release run shared the machine; 29 checks had passed and `drc`, `goals`
+and `record` had not ended. The DRC with the extra rules passed on run 23's
+layout, whose databases equal run 24's (`--only drc`, 3 of 3 items, 0
+violations). The sign-off command was started again alone on run 24's
+build folder at 19:08 UTC and had not ended when this was written; until a `make signoff` ends `SIGNOFF PASS` in one run, the 5 h 30
+min that the build is to fit is not shown (the measured parts, 2 h 35 min to
+the views and run 20's sign-off command of 2 h 14 min, add up to 4 h 50
+min). The flow, ECO, test and sign-off files of 958e1a7 equal those of
+8c5cf4e (run 22; run 23 built it again and was stopped before its verdict).
 
-| ECO figure | planned | run 22 |
+Release 1.0's RTL, bench and flow scripts stay as they are: the RTL and
+test changes are patches in `eco/`, and the ECO stage (`eco/eco1.tcl`,
+`eco/eco1_route.tcl`, `eco/eco1_final.tcl`) works on release 1.0's final
+database and routes the three nets that it touches with every other net
+held. `make signoff-1.0` still signs off release 1.0 alone. The ECO's
+figures against the plan (section "ECO 1"):
+
+| ECO figure | planned | measured (run 24; run 22 the same) |
 | --- | --- | --- |
-| cells added | 1 | 1 (`sg13g2_and2_2`), sign-off `frozen` figure |
+| cells added | 1 | 1 (`sg13g2_and2_2`), sign-off `goals` in the release run |
 | start cells moved or removed | 0 | 0; ports, pins, pin order, outline, clock tree and placement unchanged (`frozen`, 6 of 6) |
-| nets rerouted | 3 | 3 (`bist_en`, `u_core_rst_sync/_0_`, the gate's output); run 21: 236 |
-| setup slack, slow corner | >= 0 | +0.0596 ns before (run 20 sign-off) and after (run 22 record run) |
+| nets rerouted | 3 | 3 (`bist_en`, `u_core_rst_sync/_0_`, the gate's output), sign-off `goals` in the release run; run 21, whose stage routed the whole design again: 236 |
+| setup slack, slow corner | >= 0 | +0.0596 ns before (run 20 sign-off) and after (run 24 release run) |
 | setup slack, fast corner | >= 0 | +3.1478 ns before and after |
 | hold slack, slow corner | >= 0 | +0.1760 ns before and after |
 | hold slack, fast corner | >= 0 | +0.0562 ns before and after |
-| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on the ECO's database (run 23, equal to run 22's); fails on release 1.0's `9_eco.odb` at `u_survivor_right`, macro clock edge 71 |
+| scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on `10_eco1.odb`; fails on release 1.0's `9_eco.odb` on the datasheet rule at `u_survivor_right`, macro clock edge 70 to 71 (run 24) |
+| stage time of the ECO (edit, routing, last session, GDS) | not planned | 694 s (run 24) |
 
 **Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
 is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
@@ -99,7 +110,15 @@ whitening filter one symbol a cycle, so every unit that computes came out 3 to
 Against that plan, the sign-off size check passes (113,192 logic cells
 against 1.5 times 113,000, run 20's sign-off; synthesis is unchanged since run
 13), and `signoff/pending` is empty. The table gives each target of
-the requirements against the latest measured figure and the run behind it.
+the requirements against release 1.0's measured figure and the run behind
+it. For release 1.1, run 24's release run passed the same checks, and its
+figures line equals run 20's to the digits printed but for synthesis, wire
+length and power, whose recorded values (`runs/signoff.csv`, which the
+release run's record check matched) are 119,132 cells against 119,138 (the
+patched RTL), 5.52957 against 5.52929 million um and 42.688 against 42.689
+mW; its own checks gave the same scan, reset, utilization and abstract
+results, with the scan shift simulation patched as above
+(`runs/24_release_1_1.rst`).
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
