@@ -19,7 +19,11 @@ had passed and ``drc``, ``goals`` and ``record`` had not ended. The release
 run, which started later, was not killed and passed (below). The sign-off
 command was started again alone on the same build folder at 19:08 UTC
 (``make signoff-run`` with the ECO's variables, as ``make signoff`` calls
-it); it had not ended when this record was written.
+it). When this record was written (20:35 UTC) it had passed the same 29
+checks as below (``lvs`` at 2,047 s), and of its DRC's nine KLayout runs
+six (``extra1`` to ``extra5``, ``wells``) had ended with 0 violations while
+``extra0``, ``front`` and ``back`` still ran; it has no verdict in this
+record.
 
 The same layout again
 ---------------------

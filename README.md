@@ -41,7 +41,9 @@ release run shared the machine; 29 checks had passed and `drc`, `goals`
 and `record` had not ended. The DRC with the extra rules passed on run 23's
 layout, whose databases equal run 24's (`--only drc`, 3 of 3 items, 0
 violations). The sign-off command was started again alone on run 24's
-build folder at 19:08 UTC and had not ended when this was written; until a `make signoff` ends `SIGNOFF PASS` in one run, the 5 h 30
+build folder at 19:08 UTC; when this was written (20:35 UTC) it had passed
+the same 29 checks, and six of its DRC's nine KLayout runs had ended with 0
+violations while three still ran, so it has no verdict here; until a `make signoff` ends `SIGNOFF PASS` in one run, the 5 h 30
 min that the build is to fit is not shown (the measured parts, 2 h 35 min to
 the views and run 20's sign-off command of 2 h 14 min, add up to 4 h 50
 min). The flow, ECO, test and sign-off files of 958e1a7 equal those of
