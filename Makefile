@@ -183,48 +183,19 @@ clean-flow:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/layout.mk
--include eco/eco1.mk
 
-# Release 1.0 alone: every level from a clean checkout to GDS, then the sign-off command and, beside it, the
-# project's own checks, which read the same final database and take a few threads each.
-signoff-1.0: check-release check-floorplan eco views
+# Every level from a clean checkout to GDS, then the sign-off command and, beside it, the project's own checks,
+# which read the same final database and take a few threads each.
+.PHONY: signoff
+
+signoff: check-release check-floorplan eco views
 	status=0; \
-	$(MAKE) signoff-run & run=$$!; \
+	$(MAKE) signoff-run SIGNOFF_JOBS=12 & run=$$!; \
 	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) reset-sim reset-sim-negative RESET_NETLIST=$(RESULTS)/$(FINAL_STAGE).v || status=1; \
 	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(RESULTS)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) measure-layout measure-layout-negative || status=1; \
 	$(MAKE) check-abstract check-abstract-negative || status=1; \
 	$(MAKE) check-model check-model-negative || status=1; \
-	wait $$run || status=1; \
-	exit $$status
-
-# Release 1.1: release 1.0's database, with the synthesis of the patched RTL beside its back end, then ECO 1 on
-# it, the views of the ECO's layout, and its sign-off with the own checks beside it.
-.PHONY: signoff signoff-1.0
-
-# The sign-off command takes 12 jobs here, against 8 for release 1.0, so that release 1.1's build with the ECO
-# stage added stays within its time; the own checks beside it take a few threads.
-ECO1_VARS = FINAL_STAGE=10_eco1 VIEWS_DIR=$(FLOW_BUILD)/views_eco1 SIGNOFF_CONFIG=signoff/sadr_eq_eco1.toml \
-  SIGNOFF_OUT=$(BUILD)/signoff/eco1 SIGNOFF_JOBS=12 CHECKS_BUILD=$(BUILD)/checks_eco1 \
-  ABSTRACT_BUILD=$(BUILD)/checks_eco1/abstract MODEL_BUILD=$(BUILD)/checks_eco1/model \
-  LAYOUT_BUILD=$(BUILD)/checks_eco1/measure_layout
-
-signoff:
-	@mkdir -p $(LOGS)
-	status=0; \
-	$(MAKE) eco1-synth NUM_CORES=2 > $(LOGS)/eco1_synth.log 2>&1 & synth=$$!; \
-	$(MAKE) check-release check-floorplan eco1 || status=1; \
-	wait $$synth || { tail -20 $(LOGS)/eco1_synth.log; status=1; }; \
-	exit $$status
-	$(MAKE) views $(ECO1_VARS)
-	status=0; \
-	$(MAKE) signoff-run $(ECO1_VARS) & run=$$!; \
-	$(PYTHON) flow/check_shapes.py --release $(RELEASE_DIR)/shapes.txt $(RESULTS)/10_eco1.odb || status=1; \
-	$(MAKE) reset-sim reset-sim-negative $(ECO1_VARS) RESET_NETLIST=$(RESULTS)/10_eco1.v || status=1; \
-	$(MAKE) eco1-scan-sim eco1-scan-sim-negative eco1-scan-sim-release $(ECO1_VARS) || status=1; \
-	$(MAKE) measure-layout measure-layout-negative $(ECO1_VARS) LAYOUT_DB=$(RESULTS)/10_eco1.odb || status=1; \
-	$(MAKE) check-abstract check-abstract-negative $(ECO1_VARS) || status=1; \
-	$(MAKE) check-model check-model-negative $(ECO1_VARS) || status=1; \
 	wait $$run || status=1; \
 	exit $$status

@@ -48,6 +48,9 @@ module sadr_input (
   logic [3:0]  rd_gray_smp;
   logic        full;
   logic        overflow_toggle;
+  logic        slot_write;
+  logic [2:0]  slot_index;
+  logic [32:0] slot_word;
   logic [32:0] fifo [8];
 
   logic        smp_active;
@@ -173,9 +176,14 @@ module sadr_input (
     end
   end
 
+  // FIFO write port
+  assign slot_write = take && core_active && !full;
+  assign slot_index = wr_bin[2:0];
+  assign slot_word = {take_sop, take_data};
+
   always_ff @(posedge smp_clk) begin
-    if (take && core_active && !full) begin
-      fifo[wr_bin[2:0]] <= {take_sop, take_data};
+    if (slot_write) begin
+      fifo[slot_index] <= slot_word;
     end
   end
 

@@ -37,8 +37,6 @@ step release make check-release
 } &
 {
   step lanes make bench-lanes
-  step eco1-src make eco1-src
-  step eco1-function signoff run signoff/sadr_eq_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j 4
 } &
 {
   step flow make ci-flow NUM_CORES=4
@@ -53,7 +51,7 @@ wait
 echo
 passed=0
 failed=0
-for name in lock cases release unit signoff-function lanes eco1-src eco1-function flow early reset-sim reset-sim-negative floorplan \
+for name in lock cases release unit signoff-function lanes flow early reset-sim reset-sim-negative floorplan \
     floorplan-negative; do
   if [ ! -f build/ci/$name.result ]; then
     echo "failed: $name (no result)"

@@ -37,10 +37,10 @@ sdc = ["flow/sadr_eq_bist.sdc"]
 # scan
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by placement after synthesis; the RTL ties scan_out low"
+reason = "the chains are stitched by placement after synthesis; the RTL ties scan_out low. scan_mode is left free, so that the A_BIST_EN gate is compared"
 
 # clock-domain crossings
 

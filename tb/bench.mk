@@ -2,7 +2,7 @@ BENCH_BUILD := build/bench
 BENCH_PERIOD_NS := 8.547
 BENCH_RUNS := test=workload test=registers test=table test=training,seed=2 test=status_flood,seed=3 \
 	test=core_reset,seed=4 test=sample_reset,seed=5 test=stale_fifo test=reset_min,seed=6 \
-	test=bist,seed=7,stuck_macro=all test=overrun,seed=8 test=scan_reset,seed=9
+	test=bist,seed=7,stuck_macro=all test=overrun,seed=8 test=scan_reset,seed=9,then=bist_scan_mode
 BENCH_LANES := 6 12
 BENCH_LANES_RUNS := test=workload test=training,seed=2
 

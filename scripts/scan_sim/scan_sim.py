@@ -10,13 +10,17 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+# The bench files come from the tree that holds this script, which may be the patched copy in the build
+# folder; paths on the command line are taken from the current directory, the project root under make.
+SOURCE = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 TOP = "sadr_eq"
 CHAINS = 8
 SMP_CHAIN = 7
 BROKEN_CHAIN = 3
-MODEL_DIR = ROOT / "tb" / "models"
+MODEL_DIR = SOURCE / "tb" / "models"
+MACRO_MODELS = MODEL_DIR / "sadr_sram_models.sv"
+MACRO_PACKAGE = SOURCE / "tb" / "sadr_macro_pkg.sv"
 REPORT_LIMIT = 10
 
 
@@ -27,7 +31,7 @@ class CheckError(Exception):
 def run(command, log, timeout):
     start = time.time()
     with open(log, "w") as out:
-        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, start_new_session=True)
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
         try:
             process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
@@ -333,11 +337,14 @@ def main():
     parser.add_argument("--out", default="build/scan_sim")
     parser.add_argument("--negative", action="store_true", help="break one chain link and expect the check to fail")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--loads", type=int, default=4, help="chain loads, each followed by a capture")
     parser.add_argument("--timeout", type=int, default=1500)
     arguments = parser.parse_args()
     started = time.time()
 
-    out = (ROOT / arguments.out).resolve()
+    if arguments.loads < 1:
+        raise CheckError("--loads must be at least 1")
+    out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     for tool in ("yosys", "verilator"):
         if shutil.which(tool) is None:
@@ -347,8 +354,9 @@ def main():
         raise CheckError("PDK_ROOT is not set")
     stdcell_lib = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     sram_dir = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_sram"
-    netlist_file = (ROOT / arguments.netlist).resolve()
-    for path in (stdcell_lib, sram_dir, netlist_file):
+    core_model = sram_dir / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    netlist_file = Path(arguments.netlist).resolve()
+    for path in (stdcell_lib, sram_dir, core_model, MACRO_MODELS, MACRO_PACKAGE, netlist_file):
         if not path.exists():
             raise CheckError(f"{path} not found")
     sram_libs = sorted(str(path) for path in (sram_dir / "lib").glob("RM_IHPSG13_*_typ_1p20V_25C.lib"))
@@ -411,29 +419,36 @@ def main():
         f"read_liberty -ignore_miss_func {stdcell_lib}",
         f"write_verilog -noattr {out / 'cells.v'}",
     ]), out / "cells.out", arguments.timeout)
+    # the macros are the bench's models over the kit's array, which carry the A_BIST_EN pin rule
     modelled = set(re.findall(r"^module (\w+)", (out / "cells.v").read_text(), flags=re.M))
+    macro_types = set(re.findall(r"^module (\w+)", MACRO_MODELS.read_text(), flags=re.M))
     used = {cell["type"] for cell in netlist.cells.values()}
-    models = []
+    macros = sum(cell["type"].startswith("RM_") for cell in netlist.cells.values())
+    models = [MACRO_MODELS, core_model]
+    missing = []
     for cell_type in sorted(used - modelled):
         if cell_type.startswith("RM_"):
-            models.append(sram_dir / "verilog" / f"{cell_type}.v")
-        else:
+            if cell_type not in macro_types:
+                missing.append(f"{cell_type} in {MACRO_MODELS}")
+        elif (MODEL_DIR / f"{cell_type}.v").exists():
             models.append(MODEL_DIR / f"{cell_type}.v")
-    if any(cell_type.startswith("RM_IHPSG13_1P") for cell_type in used):
-        models.append(sram_dir / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    missing = [str(path) for path in models if not path.exists()]
+        else:
+            missing.append(str(MODEL_DIR / f"{cell_type}.v"))
     if missing:
         raise CheckError("no simulation model: " + ", ".join(missing))
+    if not macros:
+        raise CheckError("the netlist holds no macro, so the A_BIST_EN rules would judge nothing")
 
     # shift simulation
     if any(not chain["flops"] for chain in chains):
         raise CheckError("a chain without flops cannot be shifted")
-    seconds = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
-                   "+define+FUNCTIONAL", "--top-module", "scan_sim_tb", "-Mdir", str(out / "obj"),
-                   str(HERE / "scan_sim_tb.sv"), str(simulated), str(out / "cells.v")] + [str(path) for path in models],
+    seconds = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+                   "-Wno-style", "-j", "4", "+define+FUNCTIONAL", "--top-module", "scan_sim_tb", "-Mdir", str(out / "obj"),
+                   str(MACRO_PACKAGE), str(HERE / "scan_sim_tb.sv"), str(simulated), str(out / "cells.v")]
+                  + [str(path) for path in models],
                   out / "build.log", arguments.timeout)
     print(f"scan_sim: Verilator build in {seconds:.0f} s")
-    plusargs = [f"+seed={arguments.seed}"]
+    plusargs = [f"+seed={arguments.seed}", f"+loads={arguments.loads}"]
     for chain in chains:
         plusargs += [f"+length{chain['index']}={len(chain['flops'])}", f"+invert{chain['index']}={int(chain['inverted'])}"]
     seconds = run([str(out / "obj" / "Vscan_sim_tb")] + plusargs, out / "sim.log", arguments.timeout)
@@ -441,12 +456,21 @@ def main():
 
     verdict = None
     shifted = {}
+    rules = None
+    stops = []
     unparsed = []
     for line in (out / "sim.log").read_text(errors="replace").splitlines():
         match = re.match(r"scan_sim: chain (\d+) length (\d+) shifts (\d+) errors (\d+)$", line)
+        summary = re.match(r"scan_sim: macros (\d+) fewest edges (\d+) changes next to an access (\d+) "
+                           r"edges with A_BIST_EN high (\d+)$", line)
         if match:
             shifted[int(match.group(1))] = (int(match.group(2)), int(match.group(4)))
             print(line)
+        elif summary:
+            rules = tuple(int(group) for group in summary.groups())
+        elif line.startswith("BENCH FAIL: "):
+            stops.append(line)
+            print(f"scan_sim: macro model: {line}")
         elif line in ("SCAN_SIM PASS", "SCAN_SIM FAIL"):
             verdict = line
         elif line.startswith("scan_sim: "):
@@ -455,22 +479,51 @@ def main():
             unparsed.append(line)
     if unparsed:
         raise CheckError(f"unexpected simulator output in {out / 'sim.log'}: {unparsed[0]!r}")
-    if verdict is None or sorted(shifted) != list(range(CHAINS)):
+    unloaded = sorted(shifted) == list(range(CHAINS))
+    if verdict is None or rules is None or not (unloaded or stops):
         raise CheckError(f"the simulation did not finish, see {out / 'sim.log'}")
     for chain in chains:
-        if shifted[chain["index"]][0] != len(chain["flops"]):
+        if chain["index"] in shifted and shifted[chain["index"]][0] != len(chain["flops"]):
             raise CheckError(f"chain {chain['index']} was simulated at the wrong length")
 
+    # the bench's datasheet rule repeats the macro models' one, which ends the run at its first violation
+    watched, fewest, changes, high_edges = rules
+    if watched != macros:
+        raise CheckError(f"the A_BIST_EN rules watched {watched} of the netlist's {macros} macros")
+    if bool(stops) != bool(changes):
+        raise CheckError(f"the bench saw {changes} A_BIST_EN changes next to an access where the macro models "
+                         f"stopped the run {len(stops)} times, see {out / 'sim.log'}")
+
     failed_chains = [index for index, (_, errors) in shifted.items() if errors]
-    passed = verdict == "SCAN_SIM PASS" and not failed_chains and not problems
+    reasons = []
+    if problems:
+        reasons.append(f"{len(problems)} chain problems")
+    if failed_chains:
+        reasons.append(f"shift errors on chains {failed_chains}")
+    if not unloaded:
+        reasons.append("the run ended before the chains were unloaded")
+    elif fewest < (arguments.loads + 1) * max(len(chain["flops"]) for chain in chains):
+        reasons.append(f"a macro saw only {fewest} clock edges, too few for the rules to judge the run")
+    if changes:
+        reasons.append(f"A_BIST_EN changed next to an access at {changes} macro clock edges (datasheet rule)")
+    if high_edges:
+        reasons.append(f"A_BIST_EN high at {high_edges} macro clock edges (held low in scan mode)")
+    if verdict != "SCAN_SIM PASS" and not reasons:
+        reasons.append(f"the bench ended {verdict}")
+    passed = not reasons
     print(f"scan_sim: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops on chains, "
-          f"{len(problems)} problems, shift errors on chains {failed_chains or 'none'}, {time.time() - started:.0f} s")
+          f"{len(problems)} problems, shift errors on chains {failed_chains or 'none'}"
+          f"{'' if unloaded else ' (not unloaded)'}, {macros} macros with at least {fewest} clock edges, A_BIST_EN "
+          f"changes next to an access {changes}, edges with A_BIST_EN high {high_edges}, {time.time() - started:.0f} s")
 
     if arguments.negative:
         caught = BROKEN_CHAIN in failed_chains and any(f"chain {BROKEN_CHAIN} is broken" in problem for problem in problems)
-        print("scan_sim: negative run " + ("failed as expected" if caught else "was not caught"))
+        if caught:
+            print("scan_sim: negative run failed as expected")
+        else:
+            print("scan_sim: negative run was not caught" + ("" if unloaded else ", as it ended before the unload"))
         return 0 if caught and not passed else 1
-    print("scan_sim: PASS" if passed else "scan_sim: FAIL")
+    print("scan_sim: PASS" if passed else "scan_sim: FAIL, " + "; ".join(reasons))
     return 0 if passed else 1
 
 

@@ -91,6 +91,18 @@ module sadr_sram_model #(
     access_last <= A_MEN | A_BIST_MEN;
     seen <= sadr_macro_pkg::checks_on;
   end
+
+  // A_BIST_EN low at every edge while the bench asks for it, with the edges
+  // counted per macro so that the bench sees that every macro was checked
+  always @(posedge A_CLK)
+    if (sadr_macro_pkg::bist_en_low) begin
+      if (A_BIST_EN !== 1'b0) begin
+        $display("BENCH FAIL: %m: A_BIST_EN is %b at %0.3f ns, where it must stay low", A_BIST_EN, $realtime);
+        $finish;
+      end
+      if (index >= 0)
+        sadr_macro_pkg::bist_en_low_edges[index]++;
+    end
 endmodule
 
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
