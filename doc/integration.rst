@@ -294,9 +294,9 @@ high never reaches the macros and sets every bit of ``bist_fail``.
 #. Raise ``bist_mode``. West words are dropped and ``out_valid`` stays low.
 #. Raise ``bist_start``, whose rising level starts the test. The bench
    raises it 20 core cycles after ``bist_mode``.
-#. Wait for ``bist_done``, 5,128 core cycles after ``bist_start`` rises
-   (43.8 us at 8.547 ns), as measured by the bench's memory test run in
-   run 19's sign-off command, on the RTL and on both netlists.
+#. Wait for ``bist_done``, about 43.8 us after ``bist_start`` at 8.547 ns.
+   The exact count of core edges is given in "Sadr-EQ interface", section
+   "Memory test".
 #. Read ``bist_fail[6:0]``, one sticky bit per macro in the order given in
    "Sadr-EQ interface", section "Memory test".
 #. Lower ``bist_mode``. ``bist_fail`` is clear after the 13th core clock
@@ -335,7 +335,12 @@ follows.
 #. Stop both clocks, hold ``core_rst_n`` and ``smp_rst_n`` low, keep
    ``bist_mode`` low, and raise ``scan_mode``.
 #. Release both resets. Shift with ``scan_en`` high and capture with
-   ``scan_en`` low, both clocks at 40 ns.
+   ``scan_en`` low, both clocks at 40 ns and every rising edge of
+   ``smp_clk`` a quarter period (10 ns) after one of ``core_clk``, as the
+   scan shift simulation runs them. The chip's test patterns must keep this
+   order. The two clocks must never rise together in a capture, because
+   with the insertion delays under "Clocks" a sample flip-flop would launch
+   1 to 2.3 ns before the core flip-flop that captures it.
 #. Stop both clocks, hold both resets low, and lower ``scan_mode``.
 #. Release both resets, which ends the core reset that must follow scan
    test, and load the coefficient table, since shift writes the macros at

@@ -55,7 +55,7 @@ bits     field
 27:24    zero
 23:16    tag, returned in the answer's header
 15:8     zero
-7:0      burst: training sequence code in bits 2:0;
+7:0      burst: training sequence code in bits 2:0, bits 7:3 ignored;
          configuration: register address
 =======  =========================================================
 
@@ -91,6 +91,7 @@ bits     header field
 23:16    tag of the burst
 10:8     chosen timing hypothesis
 2:0      training sequence code of the burst
+other    zero
 =======  ====================================================
 
 Data word *k* (0 to 43) carries bits 16\ *k* to 16\ *k* + 15 of the left half's
@@ -109,15 +110,22 @@ bits     header field
 31:28    kind 3
 23:16    tag of the read
 7:0      register address
+other    zero
 =======  ====================================================
 
-The data word is the register's value in the cycle in which the read was taken
-from the crossing FIFO.
+The data word is the register's value after the core edge at which the read
+was taken from the crossing FIFO, before any change made at the next edge. A
+read header that ends a partial packet therefore answers ``ERROR`` without the
+``LENGTH`` flag that it sets.
 
 Scheduling. Soft-decision packets go out at fixed times (see Latency). Status
 packets wait in a queue of 16 answers, in the order of their reads, and one is
 sent whenever the stream is free for two cycles before the next soft-decision
-packet. A read that finds the queue full is not answered and sets ``STATUS``.
+packet. On a free stream the header is loaded into the output register 3 core
+edges after the edge at which its read was taken from the crossing FIFO (5 for
+a ``TABLE_LO`` or ``TABLE_HI`` read outside training, one more when a held table
+write is made first), and waiting answers leave back to back. A read that finds
+the queue full is not answered and sets ``STATUS``.
 
 Latency
 -------
@@ -129,6 +137,12 @@ the crossing FIFO, cycle 0 of the burst's schedule. The soft-decision header is
 sent from the output register loaded at edge *R* + 1556 and data word *k* from
 the register loaded at *R* + 1557 + *k*, so that the last soft decision leaves at
 *R* + 1600 for every burst, every training sequence and every ``LANES`` setting.
+
+Every west word is read from the crossing FIFO at the edge so defined from its
+own *W*. A register write or a flag that the word sets takes effect at the next
+core edge, and ``out_irq`` follows one edge later (see Registers). ``FIFO`` is
+set at the edge so defined for the dropped word itself, and ``STATUS`` for a
+table read outside training when the table answers.
 
 The edges of the two clocks must never coincide for this count to be exact. A
 burst needs at least 641 sample cycles (2,884 core cycles) to arrive, and is
@@ -147,8 +161,9 @@ address  name            access  function
 =======  ==============  ======  ==========================================================
 0x00     ``ID``          RO      0x5AD2_0001
 0x01     ``STATUS``      RO      bit 0 lock, bit 1 table write held, bit 2 training active,
-                                 bits 10:8 last chosen timing hypothesis, bits 31:16 bursts
-                                 sent since reset
+                                 bits 10:8 last chosen timing hypothesis (loaded one core
+                                 edge after bit 2 falls at the end of training), bits 31:16
+                                 bursts sent since reset
 0x02     ``ERROR``       W1C     error flags, below
 0x03     ``IRQ_ENABLE``  RW      bits 7:0, enable of each error flag onto ``out_irq``
 0x04     ``LOCK``        W1S     bit 0: writing 1 freezes the coefficient table until a
@@ -226,11 +241,14 @@ event                         effect
                               The sample domain sees the reset at once and drops west
                               words until it sees the release. The coefficient table
                               keeps its contents.
-``smp_rst_n`` low             the arriving packet is discarded and west words are
-                              dropped. A burst that has reached cycle 0 of its schedule
-                              is processed and sent on time. Registers, flags, the
-                              lock and the status queue are kept. ``out_valid`` is
-                              unaffected.
+``smp_rst_n`` low             west words are dropped. Words that the core reads from
+                              the crossing FIFO at the first two core edges after the
+                              port falls (three when the fall meets the setup window of
+                              the core's synchronizer) are still acted on, and a packet
+                              then incomplete is discarded whole, with no flag. A burst
+                              that has reached cycle 0 of its schedule is processed and
+                              sent on time. Registers, flags, the lock and the status
+                              queue are kept. ``out_valid`` is unaffected.
 either reset released         west words at the first two ``smp_clk`` edges after the
                               later of the two ports rises are dropped, since the
                               release passes a two-stage synchronizer. The word at
@@ -240,10 +258,11 @@ either reset released         west words at the first two ``smp_clk`` edges afte
 
 The count holds when the release meets the synchronizers' recovery time before
 the first edge; a release inside that window can be seen one edge later.
-A packet discarded by a reset sets no flag.
 
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional
-mode, except that each reset port clears and releases its own domain directly. A release of
+mode, except that each reset port clears and releases its own domain directly.
+A release with the clock running must then meet the recovery time of every
+register of its domain before the next edge of that clock. A release of
 ``smp_rst_n`` alone, with ``core_rst_n`` high for at least 4 ``smp_clk`` cycles
 before it, then drops no west word: the word at the first ``smp_clk`` edge
 after the port rises is taken, and must be a header. The release of
@@ -269,12 +288,28 @@ Memory test
 -----------
 
 While ``bist_mode`` is high, west words are dropped, ``out_valid`` stays low, and
-no functional access reaches a macro. A rising level on ``bist_start`` with
-``bist_mode`` high runs a march test (March C-, all-zero and all-one data) on
-all seven macros at the core clock. ``bist_done`` rises when the test has
-ended and stays high until ``bist_mode`` falls. ``bist_fail`` bit *i* is set if
-macro *i* returned a wrong word, and is kept until ``bist_mode`` falls. Counting
-the first ``core_clk`` edge that samples ``bist_mode`` low as edge 1,
+no functional access reaches a macro. Raising ``bist_mode`` cuts any packet in
+progress on the east stream, and a burst whose schedule is running is lost. A
+status answer cut after its header is sent again whole after ``bist_mode``
+falls, unless a core reset comes first. A ``bist_mode`` pulse with no test keeps
+the registers, the table and the answer queue, except that a held table write,
+and a table request read from the crossing FIFO at the first core edge that
+samples ``bist_mode`` high, do not reach the table.
+
+A rising level on ``bist_start`` with ``bist_mode`` high runs a march test
+(March C-, all-zero and all-one data) on all seven macros at the core clock. A
+``bist_start`` level that is high, with ``bist_mode`` high, when the core reset
+is released counts as a rising level. A second rising level before
+``bist_mode`` falls is ignored. Counting the first ``core_clk`` edge that
+samples ``bist_start`` high as edge 1, ``bist_done`` is high after edge 5,130. A
+``bist_start`` that rises less than 10 cycles after ``bist_mode`` waits for the
+controller, and ``bist_done`` is then high after the 5,140th edge counted from
+the first that samples ``bist_mode`` high. Both counts hold when ``bist_mode``
+was low for at least 11 core cycles before it rose.
+
+``bist_done`` stays high until ``bist_mode`` falls. ``bist_fail`` bit *i* is set
+if macro *i* returned a wrong word, and is kept until ``bist_mode`` falls.
+Counting the first ``core_clk`` edge that samples ``bist_mode`` low as edge 1,
 ``bist_done`` is low after edge 2 and ``bist_fail`` is clear after edge 13.
 
 ===  ===================
@@ -297,5 +332,4 @@ controller runs its march to ``bist_done``, but the BIST port of every macro is
 disabled and no macro is written. Each wrapper then compares the word that its
 macro last read and still holds with both the all-zero and the all-one reads
 of the march, so every bit of ``bist_fail`` is set by ``bist_done``, whatever
-the macros hold, and the result says nothing about the macros. A burst whose schedule is running
-when ``bist_mode`` rises is lost.
+the macros hold, and the result says nothing about the macros.

@@ -183,7 +183,8 @@ Add-compare-select. Path metrics are 16 bits and wrap. Candidate *c* of state *N
 is *PM_P* + *BM_P*\(*d_N*). Candidates 0 and 1 and candidates 2 and 3 are
 compared, then the two winners; a candidate wins only if its wrapped difference
 is positive, so the lower candidate wins a tie. The reliability is
-min(31, *D* >>> 3), where *D* is the wrapped difference of the final compare.
+min(31, *D* >>> 3), where *D* is the winner's path metric minus the loser's in
+the final compare, wrapped to 16 bits.
 The survivor memory word *j* holds, for state *p*, the predecessor state in bits
 8\ *p* + 7 : 8\ *p* + 5 and the reliability in bits 8\ *p* + 4 : 8\ *p*.
 
@@ -310,7 +311,10 @@ once, each wrapper ignoring addresses beyond its depth. A local stage in each
 wrapper expands the data bit to the whole word and compares the read data one
 cycle later. ``A_BIST_EN`` comes from a core-clock register, and every ``A_MEN``
 and ``A_BIST_MEN`` is low for one cycle before and after it changes. ``A_CLK``
-and ``A_BIST_CLK`` are on one clock net. The test takes about 5,130 cycles.
+and ``A_BIST_CLK`` are on one clock net. The march is 5,120 operations, and
+with two cycles to detect ``bist_start``, one to start and seven to drain the
+last read into the fail bits the test takes 5,130 cycles, counted as in the
+interface document (section "Memory test").
 
 Timing budget
 -------------
