@@ -75,6 +75,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n sm
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
 
 # clock crossings in the input stage
+# both clocks have one waveform here, but in a capture smp_clk rises a quarter period after core_clk, the order
+# that the integration notes set for test patterns, so neither clock captures at the edge at which the other
+# launches and hold between them is false. the pointers hold scanned values in a capture, so the one-bit-at-a-time
+# reasons below bound only the setup side
 set fifo_words [get_cells u_input/fifo*]
 # the Gray write pointer and the overflow toggle change one bit at a time into their synchronizers, so their bits need only arrive within a core cycle of each other
 set_max_delay 8.547 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_pins {u_input/u_write_pointer_sync/*/D u_input/u_overflow_sync/*/D}]

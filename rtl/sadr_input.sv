@@ -41,11 +41,13 @@ module sadr_input (
 
   logic        core_active;
   logic        take;
-  logic        take_sop;
-  logic [31:0] take_data;
   logic [3:0]  wr_bin;
+  logic [3:0]  wr_next;
+  logic        room_next;
+  logic        room;
   logic [3:0]  wr_gray;
   logic [3:0]  rd_gray_smp;
+  logic [3:0]  rd_bin_smp;
   logic        full;
   logic        overflow_toggle;
   logic        slot_write;
@@ -121,6 +123,10 @@ module sadr_input (
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [3:0] to_binary(input logic [3:0] value);
+    return {value[3], ^value[3:2], ^value[3:1], ^value[3:0]};
+  endfunction
+
   // sample domain, which sees a core reset at once and its release two edges
   // after the port, as it sees its own
   sadr_sync #(
@@ -146,40 +152,50 @@ module sadr_input (
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       take <= 1'b0;
-      take_sop <= 1'b0;
-      take_data <= '0;
     end else begin
       take <= in_valid & core_active;
-      take_sop <= in_sop;
-      take_data <= in_data;
     end
   end
 
-  assign full = wr_gray == {~rd_gray_smp[3:2], rd_gray_smp[1:0]};
+  always_comb begin
+    wr_next = wr_bin;
+    if (!core_active) begin
+      wr_next = '0;
+    end else if (take && !full) begin
+      wr_next = wr_bin + 4'd1;
+    end
+  end
+
+  // room for the word that arrives now, worked out an edge ahead from the same pointers
+  assign rd_bin_smp = to_binary(rd_gray_smp);
+  assign room_next = wr_next - rd_bin_smp != 4'd8;
+  assign full = !room;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
       overflow_toggle <= 1'b0;
-    end else if (!core_active) begin
-      wr_bin <= '0;
-      wr_gray <= '0;
-      overflow_toggle <= 1'b0;
-    end else if (take) begin
-      if (full) begin
+    end else begin
+      wr_bin <= wr_next;
+      wr_gray <= to_gray(wr_next);
+      if (!core_active) begin
+        overflow_toggle <= 1'b0;
+      end else if (take && full) begin
         overflow_toggle <= ~overflow_toggle;
-      end else begin
-        wr_bin <= wr_bin + 4'd1;
-        wr_gray <= to_gray(wr_bin + 4'd1);
       end
     end
   end
 
   // FIFO write port
-  assign slot_write = take && core_active && !full;
-  assign slot_index = wr_bin[2:0];
-  assign slot_word = {take_sop, take_data};
+  // no reset here, because the core still reads FIFO words for two core cycles after a sample reset falls,
+  // and a clear in mid-cycle could write a partly cleared word over one of them
+  always_ff @(posedge smp_clk) begin
+    room <= room_next;
+    slot_write <= in_valid && core_active && room_next;
+    slot_index <= wr_next[2:0];
+    slot_word <= {in_sop, in_data};
+  end
 
   always_ff @(posedge smp_clk) begin
     if (slot_write) begin

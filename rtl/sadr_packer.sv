@@ -46,6 +46,10 @@ module sadr_packer (
   assign status_start = !test_mode && !soft_run && !packet_begin && !status_data && queue_count != 5'd0;
   assign queue_pop = status_data && !test_mode;
 
+  // an answer pushed now lands at the next edge, after the register map has decided on the one behind it, so
+  // it counts against the room
+  assign answer_full = 6'(queue_count) + 6'(answer_push) >= 6'(QUEUE_DEPTH) + 6'(queue_pop);
+
   // answer queue
   always_ff @(posedge clk) begin
     if (answer_push) begin
@@ -58,7 +62,6 @@ module sadr_packer (
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      answer_full <= 1'b0;
     end else begin
       if (answer_push) begin
         queue_tail <= queue_tail + 4'd1;
@@ -67,14 +70,8 @@ module sadr_packer (
         queue_head <= queue_head + 4'd1;
       end
       case ({answer_push, queue_pop})
-        2'b10: begin
-          queue_count <= queue_count + 5'd1;
-          answer_full <= queue_count == 5'(QUEUE_DEPTH - 1);
-        end
-        2'b01: begin
-          queue_count <= queue_count - 5'd1;
-          answer_full <= 1'b0;
-        end
+        2'b10: queue_count <= queue_count + 5'd1;
+        2'b01: queue_count <= queue_count - 5'd1;
         default: begin
         end
       endcase

@@ -218,14 +218,38 @@ module sadr_regmap (
     end
   end
 
-  // table requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  // table port
+  // no asynchronous reset here, because a core reset must leave the table intact: a clear in mid-cycle would
+  // change the macro's inputs inside its hold time and could write a partly cleared word to another address.
+  // the enables clear at the first edge with the reset low
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tbl_men <= 1'b0;
       tbl_wen <= 1'b0;
       tbl_ren <= 1'b0;
-      tbl_addr <= '0;
-      tbl_wdata <= '0;
+    end else begin
+      tbl_men <= launch_held || launch_pending || launch_new;
+      tbl_wen <= launch_held || (launch_pending && pending_write) || (launch_new && new_write);
+      tbl_ren <= (launch_pending && !pending_write) || (launch_new && !new_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_held) begin
+      tbl_addr <= held_addr;
+      tbl_wdata <= held_data;
+    end else if (launch_pending) begin
+      tbl_addr <= pending_addr;
+      tbl_wdata <= pending_data;
+    end else if (launch_new) begin
+      tbl_addr <= table_addr;
+      tbl_wdata <= {cmd_data, staged_low};
+    end
+  end
+
+  // table reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_wait <= 1'b0;
       read_return <= 1'b0;
       read_high <= 1'b0;
@@ -233,19 +257,6 @@ module sadr_regmap (
       read_tag <= '0;
       return_tag <= '0;
     end else begin
-      tbl_men <= launch_held || launch_pending || launch_new;
-      tbl_wen <= launch_held || (launch_pending && pending_write) || (launch_new && new_write);
-      tbl_ren <= (launch_pending && !pending_write) || (launch_new && !new_write);
-      if (launch_held) begin
-        tbl_addr <= held_addr;
-        tbl_wdata <= held_data;
-      end else if (launch_pending) begin
-        tbl_addr <= pending_addr;
-        tbl_wdata <= pending_data;
-      end else if (launch_new) begin
-        tbl_addr <= table_addr;
-        tbl_wdata <= {cmd_data, staged_low};
-      end
       read_wait <= (launch_pending && !pending_write) || (launch_new && !new_write);
       read_return <= read_wait;
       if (launch_pending) begin
