@@ -240,7 +240,8 @@ event                         effect
                               error flags, lock, status queue. ``out_valid`` is low.
                               The sample domain sees the reset at once and drops west
                               words until it sees the release. The coefficient table
-                              keeps its contents.
+                              keeps its contents. A table write in flight when the
+                              port falls is made whole or not at all.
 ``smp_rst_n`` low             west words are dropped. Words that the core reads from
                               the crossing FIFO at the first two core edges after the
                               port falls (three when the fall meets the setup window of

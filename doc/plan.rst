@@ -278,6 +278,16 @@ into the sample domain through two stages) and each reset (two stages into the
 other domain). The FIFO words themselves are read only once the synchronized
 write pointer shows them.
 
+An asynchronous reset changes storage that must outlive it only at a clock
+edge. The FIFO slots are written from a stage of registers without reset
+(write enable, slot index and word), loaded at each ``smp_clk`` edge from the
+pointers' next state, because the core still reads FIFO words for two core
+cycles after ``smp_rst_n`` falls. The room for an arriving word is worked out
+one edge ahead from the same pointers. Likewise the register map's table port
+registers have no asynchronous reset: the enables clear at the first
+``core_clk`` edge with the core reset low, and the address and data are held,
+so a table write in flight is made whole or not at all.
+
 The write pointer takes two stages more than the sample reset so that, when
 ``smp_rst_n`` clears the write pointer, the core has blocked its reads and
 cleared its packet parser before the cleared pointer arrives. Without this a
