@@ -427,6 +427,7 @@ module sadr_eq_tb;
   logic [63:0] held_data;
   longint held_r;
   logic [63:0] table_model [512];
+  logic [63:0] table_maybe [int];
   bit table_known [512];
   bit table_march [512];
   int parse_state;
@@ -444,6 +445,7 @@ module sadr_eq_tb;
 
   int answer_phase = 0;
   int answer_idle = 0;
+  logic [31:0] answer_data_last;
   int answers_checked = 0;
   int packet_words_checked = 0;
 
@@ -645,6 +647,8 @@ module sadr_eq_tb;
       add_option(answer, '1);
     end else if (!table_known[table_addr])
       answer.mask = '0;
+    if (table_maybe.exists(int'(table_addr)))
+      add_option(answer, address == A_TABLE_LO ? table_maybe[table_addr][31:0] : table_maybe[table_addr][63:32]);
     if (held && held_addr == table_addr)
       add_option(answer, address == A_TABLE_LO ? held_data[31:0] : held_data[63:32]);
     if (training == T_MAYBE) begin
@@ -728,6 +732,7 @@ module sadr_eq_tb;
       table_model[table_addr] = {high, staged_low};
       table_known[table_addr] = 1'b1;
       table_march[table_addr] = 1'b0;
+      table_maybe.delete(int'(table_addr));
     end
     table_addr = table_addr + 9'd1;
     staged = 1'b0;
@@ -959,6 +964,7 @@ module sadr_eq_tb;
       if (out_valid !== 1'b1 || out_sop !== 1'b0 || !answer_matches(answers[0], out_data))
         fail($sformatf("status answer %h: out_valid %b out_sop %b out_data %h, expected %s",
                        answers[0].header, out_valid, out_sop, out_data, answer_text(answers[0])));
+      answer_data_last = out_data;
       void'(answers.pop_front());
       answers_checked++;
       answer_phase = 0;
@@ -1633,6 +1639,68 @@ module sadr_eq_tb;
     for (int b = CASES; b < ALL_CASES; b++)
       send_burst(b);
     wait_quiet();
+    table_write_reset();
+  endtask
+
+  // A core reset in mid-cycle lands in each core cycle around a table write
+  // to 0x1C5 in turn. The write may be made or lost, but a partly cleared
+  // address can only reach a word whose address bits are a subset of 0x1C5's,
+  // so each of those is loaded first and must be kept.
+  task automatic table_write_reset();
+    int subsets [$];
+    int made;
+    int lost;
+    for (int address = 0; address < 9'h1C5; address++)
+      if ((address & ~9'h1C5) == 0)
+        subsets.push_back(address);
+    foreach (subsets[i])
+      table_write_word(subsets[i], random64());
+    made = 0;
+    lost = 0;
+
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      west_t data;
+      old_word = random64();
+      new_word = ~old_word;
+      table_write_word(9'h1C5, old_word);
+      cfg_write(A_TABLE_ADDR, 9'h1C5);
+      cfg_write(A_TABLE_LO, new_word[31:0]);
+      drain_answers();
+
+      // the reset, from the core edge after the high half is taken
+      mark_fs = -1;
+      send_word(1'b1, header(4'h2, 8'(random32()), A_TABLE_HI));
+      data = word_of(1'b0, new_word[63:32]);
+      data.mark = 1'b1;
+      west_queue.push_back(data);
+      while (mark_fs < 0)
+        @(posedge smp_clk);
+      @(posedge core_clk);
+      core_cycles(delay);
+      wait_until_fs(async_time(now_fs() + core_period_fs * (1 + delay % 3) / 4) - 1000);
+      reset_pulse(1'b1, 1'b0, min_reset_ns(), 1'b0, no_words);
+      send_idle(SETTLE_SMP_CYCLES);
+
+      // every subset word kept, 0x1C5 old or new
+      table_model[9'h1C5] = old_word;
+      table_maybe[9'h1C5] = new_word;
+      foreach (subsets[i])
+        table_read_word(subsets[i]);
+      table_read_word(9'h1C5);
+      drain_answers();
+      if (answer_data_last === new_word[63:32])
+        made++;
+      else
+        lost++;
+      table_maybe.delete(9'h1C5);
+    end
+
+    // both outcomes show that one reset fell while the write was at the pins
+    $display("table write to 0x1C5 made after %0d of %0d core resets", made, made + lost);
+    if (made == 0 || lost == 0)
+      fail("the core resets did not straddle the table write");
   endtask
 
   task automatic run_training();

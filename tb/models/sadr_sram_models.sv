@@ -103,6 +103,68 @@ module sadr_sram_model #(
       if (index >= 0)
         sadr_macro_pkg::bist_en_low_edges[index]++;
     end
+
+  // inputs held between rising A_CLK edges while a write is enabled
+  typedef struct packed {
+    logic                 men;
+    logic                 wen;
+    logic                 ren;
+    logic [ADDR_BITS-1:0] addr;
+    logic [WIDTH-1:0]     din;
+    logic [WIDTH-1:0]     bm;
+  } port_t;
+
+  port_t port;
+  port_t bist_port;
+  port_t port_last;
+  port_t bist_port_last;
+  logic port_bist_en_last;
+  realtime edge_time = 0.0;
+  int moves = 0;
+  string pins;
+
+  assign port = '{A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM};
+  assign bist_port = '{A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM};
+
+  function automatic string moved(port_t was, port_t now, string prefix);
+    string names;
+    names = "";
+    if (was.men !== now.men) names = {names, " ", prefix, "MEN"};
+    if (was.wen !== now.wen) names = {names, " ", prefix, "WEN"};
+    if (was.ren !== now.ren) names = {names, " ", prefix, "REN"};
+    if (was.addr !== now.addr) names = {names, " ", prefix, "ADDR"};
+    if (was.din !== now.din) names = {names, " ", prefix, "DIN"};
+    if (was.bm !== now.bm) names = {names, " ", prefix, "BM"};
+    return names;
+  endfunction
+
+  function automatic logic write_of(logic bist_en, port_t functional, port_t test);
+    return bist_en ? test.men & test.wen : functional.men & functional.wen;
+  endfunction
+
+  always @(posedge A_CLK)
+    edge_time = $realtime;
+
+  // an unknown enable counts as low, so moves out of the start state pass
+  always @(port or bist_port or A_BIST_EN) begin
+    pins = moved(port_last, port, "A_");
+    if (A_BIST_EN === 1'b1)
+      pins = {pins, moved(bist_port_last, bist_port, "A_BIST_")};
+    if (seen && pins != "" && $realtime != edge_time &&
+        (write_of(port_bist_en_last, port_last, bist_port_last) === 1'b1 ||
+         write_of(A_BIST_EN, port, bist_port) === 1'b1)) begin
+      moves++;
+      if (moves <= 5)
+        $display("ERROR %m:%s changed at %0.3f ns, between A_CLK edges with a write enabled", pins, $realtime);
+    end
+    port_last = port;
+    bist_port_last = bist_port;
+    port_bist_en_last = A_BIST_EN;
+  end
+
+  final
+    if (moves != 0)
+      $display("BENCH FAIL: %m: %0d input changes between A_CLK edges with a write enabled", moves);
 endmodule
 
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
