@@ -1,12 +1,12 @@
 #!/bin/sh
-# usage: tests/unit/run.sh [rsse] [training] [whitening]
+# usage: tests/unit/run.sh [rsse] [training] [whitening] [input]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-units=${*:-rsse training whitening}
+units=${*:-rsse training whitening input}
 arithmetic="$root/rtl/sadr_multiplier.sv $root/rtl/sadr_product_tree.sv $root/rtl/sadr_adder.sv"
 mkdir -p "$build"
 
@@ -25,18 +25,26 @@ for unit in $units; do
       sources="$root/rtl/sadr_whitening.sv $arithmetic"
       memories=""
       ;;
+    input)
+      sources="$root/rtl/sadr_input.sv $root/rtl/sadr_reset_sync.sv $root/rtl/sadr_sync.sv"
+      memories=""
+      ;;
     *)
       echo "unknown unit $unit"
       exit 2
       ;;
   esac
-  python3 "$root/tests/unit/make_vectors.py" "$unit" "$build/$unit.hex"
+  # the input bench makes its own stimulus
+  plusargs=""
+  if [ "$unit" != input ]; then
+    python3 "$root/tests/unit/make_vectors.py" "$unit" "$build/$unit.hex"
+    plusargs="+vectors=$build/$unit.hex +words=$(wc -l < "$build/$unit.hex")"
+  fi
   iverilog -g2012 -DFUNCTIONAL -o "$build/tb_$unit.vvp" -s "tb_sadr_$unit" \
     "$root/tests/unit/tb_sadr_$unit.sv" $sources "$root/rtl/sadr_clock_gate.sv" \
     $memories "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
-  words=$(wc -l < "$build/$unit.hex")
-  vvp -n "$build/tb_$unit.vvp" "+vectors=$build/$unit.hex" "+words=$words" | tee "$build/$unit.log"
+  vvp -n "$build/tb_$unit.vvp" $plusargs | tee "$build/$unit.log"
   grep -q '^PASS$' "$build/$unit.log" || failed=1
 done
 exit $failed
