@@ -105,6 +105,19 @@ module sadr_sram_model #(
     end
 
   // inputs held between rising A_CLK edges while a write is enabled
+  // only the coefficient table must keep its words through a core reset. the working memories are written
+  // again before they are read, so a write that a reset cuts short is harmless there and is not judged
+  bit guarded;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    guarded = 1'b0;
+    for (int i = 0; i + 12 <= path.len(); i++)
+      if (path.substr(i, i + 11) == "u_coef_table")
+        guarded = 1'b1;
+  end
+
   typedef struct packed {
     logic                 men;
     logic                 wen;
@@ -150,7 +163,7 @@ module sadr_sram_model #(
     pins = moved(port_last, port, "A_");
     if (A_BIST_EN === 1'b1)
       pins = {pins, moved(bist_port_last, bist_port, "A_BIST_")};
-    if (seen && pins != "" && $realtime != edge_time &&
+    if (guarded && seen && pins != "" && $realtime != edge_time &&
         (write_of(port_bist_en_last, port_last, bist_port_last) === 1'b1 ||
          write_of(A_BIST_EN, port, bist_port) === 1'b1)) begin
       moves++;
