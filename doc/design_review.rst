@@ -186,3 +186,87 @@ and budgets. Its rows are E1 to E5.
        the ``scan_mode`` nets with their case analysis removed and stops on any
        pin over a slew or capacitance limit.
      - the ECO stage's class counts and slew report in its log
+
+Resets and storage
+------------------
+
+The register map, the input stage, the packer, the memory wrappers and the
+BIST controller were read for storage that must outlive a reset, or that
+another clock domain reads, and for the registers that write it. The other
+units were not read for this. Its rows are R1 to R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A ``TABLE_HI`` write to 0x1C5 is at the coefficient table's pins when
+       ``core_rst_n`` falls about 1 ns after the macro's clock edge. The
+       register map's port registers are cleared at once, and at the slow
+       corner ``A_MEN`` and ``A_WEN`` have met their hold (0.37 to 0.91 ns)
+       while ``A_ADDR`` (0.85 to 1.38 ns) and ``A_DIN`` (up to 1.22 ns) have
+       not, so a partly cleared word can land at 0x0C5 or 0x045, words loaded
+       earlier. No flag is set and the interface says that the table is kept.
+     - high
+     - The port registers have no asynchronous reset. The enables clear at the
+       first ``core_clk`` edge with the reset low, and the address and data
+       are held, so the table's pins change only at a clock edge and the word
+       in flight is written whole or not at all.
+     - the macro models' check that no input of the table changes between
+       ``A_CLK`` edges while a write is enabled, with the end of the bench's
+       ``table`` run, which resets the core in mid-cycle at 24 delays after a
+       ``TABLE_HI`` write and reads back the 31 words at the subset addresses
+       of 0x1C5. It fails on release 1.1's RTL
+   * - R2
+     - ``smp_rst_n`` falls at an ``smp_clk`` edge that writes a FIFO word with
+       an odd write pointer. The pointer and the word are cleared at once, and
+       a partly cleared word can be written into the slot below, whose word
+       the core reads in the two core cycles before it sees the reset, as a
+       register write's data or a sample.
+     - high
+     - The slots are written from a stage of registers without reset (write
+       enable, slot index and word), loaded at each ``smp_clk`` edge from the
+       pointers' next state, with the room for the arriving word worked out an
+       edge ahead.
+     - the unit bench of ``sadr_input``: the write port may change only at an
+       ``smp_clk`` edge, and with sample and core resets in mid-cycle at 48
+       phases every FIFO word that the core reads must be one that was sent,
+       whole and in order. The first check fails on release 1.1's RTL
+   * - R3
+     - The answer queue's full flag was a register set by a push at 15
+       waiting answers. The register map decides on an answer one cycle
+       before it lands, so two answers in consecutive cycles at 15 waiting
+       both enter, the count passes 16, the flag stays low and stale answers
+       are sent. It shows in the bench's ``overrun`` run once R2's fix moves
+       the words that the overrun drops (count 22, stale headers).
+     - medium
+     - The flag is the queue count plus the answer being pushed against 16
+       plus a pop, so the answer in flight counts against the room.
+     - bench run ``test=overrun``, which fails with R2's fix and the old flag.
+       A case at the specified clock rates was not built
+   * - R4
+     - The shift-mode constraints create both clocks with one waveform and
+       keep the crossing hold exceptions, whose reason (a Gray pointer changes
+       one bit at a time) does not hold in a capture, where the pointers hold
+       scanned values. With the insertion delays of the integration notes a
+       sample flop launches 1 to 2.3 ns before the core flop that captures it,
+       so hold fails if both clocks rise together.
+     - medium
+     - The integration notes set the capture order (``smp_clk`` a quarter
+       period after ``core_clk``), and the exceptions give that order as
+       their reason.
+     - the scan shift simulation, which runs that order. No check times hold
+       between the clocks in shift mode
+
+``bist_hold`` and the register behind ``A_BIST_EN`` are still cleared at once
+by a core reset. They gate only the table's enables, and with the address and
+data held a reset can at most make or drop the word in flight. The working
+memories (sample banks, whitening buffers and survivor memories) are still
+written from registers that a core reset clears at once, so a write that the
+reset cuts short can garble a word of theirs. Each is written again before it
+is read after a core reset, so the macro models do not judge them.
