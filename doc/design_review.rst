@@ -254,7 +254,7 @@ units were not read for this. Its rows are R1 to R4.
        keep the crossing hold exceptions, whose reason (a Gray pointer changes
        one bit at a time) does not hold in a capture, where the pointers hold
        scanned values. With the insertion delays of the integration notes a
-       sample flop launches 1 to 2.3 ns before the core flop that captures it,
+       sample flop launches 1 to 2.2 ns before the core flop that captures it,
        so hold fails if both clocks rise together.
      - medium
      - The integration notes set the capture order (``smp_clk`` a quarter

@@ -5,23 +5,22 @@ Sadr-EQ is delivered to the chip as one hard block, ``sadr_eq``, placed and
 routed flat in IHP SG13G2 with its seven SRAM macros inside. The block is
 timed at 117 MHz on the core clock and 26 MHz on the sample clock, signals
 route on Metal1 to Metal5, and its supply pins are TopMetal1 straps. The
-figures below come from the layout of run 19 in the run record (commit
-2db3a78), measured on its final database, its parasitics and the views
-written from them, which are the committed views. The IR drop, power, DRC
-and memory test figures come from run 19's sign-off command on that layout.
-Run 20, release 1.0 (commit ea37bc8), rebuilt that layout from a clean
-checkout with every database byte for byte equal to run 19's and the same
-views, and its sign-off command gave the same figures, so every figure here
-is also run 20's.
+current source was laid out by run 26 in the run record, whose views are
+the committed views. Its outline, pins, pin order, supply straps and
+port budgets are those of run 19's layout (commit 2db3a78), which releases
+1.0 and 1.1 use, and its written constraints name other reference registers. The clock insertion delays and scan chains below were
+measured on run 26's final database and parasitics. The other figures come
+from run 19's final database, parasitics and views, and from run 19's
+sign-off command on that layout, and each names its run. They were not
+measured again on run 26's layout.
 
-ECO 1 (run 22) adds one gate to that layout and holds ``A_BIST_EN`` of every
-macro low while ``scan_mode`` is high. Its views are in ``views/eco1``. Their
-outline, pins, pin order and constraints are release 1.0's. One timing value
-of its models moves by more than 1.3 ps: ``scan_out[1]``'s clock-to-output
+Release 1.1 (commit 958e1a7) is release 1.0's layout with ECO 1, which adds
+one gate and holds ``A_BIST_EN`` of every macro low while ``scan_mode`` is
+high. Its views are in ``views/eco1``. One timing value of its models moves
+by more than 1.3 ps against release 1.0's: ``scan_out[1]``'s clock-to-output
 rise is up to 26 ps later at the slow corner (15 ps typical, 8.5 ps fast),
 since the ECO's new net to the coefficient table runs beside the output of
-that chain's last flip-flop and adds 4.7 fF of coupling to it. The other
-figures here hold for it too. Its scan test and memory test rules are below.
+that chain's last flip-flop and adds 4.7 fF of coupling to it.
 
 Views
 -----
@@ -128,7 +127,7 @@ sample clock ``smp_clk`` (38.462 ns) on the west edge, and in scan shift both
 run at 40 ns. The chip balances its own clock tree against the insertion
 delay from each clock pin to the registers that face the block's ports,
 given below in ns for each corner. ``make measure-port-clocks`` measured it
-on run 19's layout with each corner's parasitics, a sharp edge at the clock
+on run 26's layout with each corner's parasitics, a sharp edge at the clock
 pin and the block's derates of 5% early and late, once for each mode. Late
 values are the mean and the maximum of the late arrivals, and the spread
 runs from the earliest early arrival to the latest late arrival.
@@ -136,21 +135,21 @@ runs from the earliest early arrival to the latest late arrival.
 =======  =================  ========  =====  =========  =========  ========  ======
 corner   registers facing   clock     count  early min  late mean  late max  spread
 =======  =================  ========  =====  =========  =========  ========  ======
-slow     west inputs        smp_clk   34     0.415      0.463      0.471     0.056
-slow     east outputs       core_clk  35     2.358      2.767      2.888     0.530
-slow     scan ports         core_clk  14     2.433      2.784      3.095     0.662
-slow     scan ports         smp_clk   2      0.419      0.465      0.466     0.047
-slow     memory test ports  core_clk  9      2.446      2.775      3.218     0.771
-typical  west inputs        smp_clk   34     0.269      0.302      0.308     0.039
-typical  east outputs       core_clk  35     1.511      1.777      1.856     0.344
-typical  scan ports         core_clk  14     1.557      1.782      1.972     0.415
-typical  scan ports         smp_clk   2      0.274      0.303      0.304     0.031
-typical  memory test ports  core_clk  9      1.564      1.776      2.055     0.491
-fast     west inputs        smp_clk   34     0.187      0.211      0.217     0.030
-fast     east outputs       core_clk  35     1.054      1.242      1.298     0.245
-fast     scan ports         core_clk  14     1.085      1.240      1.357     0.272
-fast     scan ports         smp_clk   2      0.192      0.212      0.213     0.021
-fast     memory test ports  core_clk  9      1.088      1.236      1.418     0.330
+slow     west inputs        smp_clk   35     0.421      0.473      0.476     0.054
+slow     east outputs       core_clk  35     2.279      2.676      2.816     0.538
+slow     scan ports         core_clk  14     2.339      2.693      2.960     0.620
+slow     scan ports         smp_clk   2      0.423      0.468      0.469     0.046
+slow     memory test ports  core_clk  9      2.383      2.672      2.964     0.581
+typical  west inputs        smp_clk   35     0.276      0.312      0.315     0.039
+typical  east outputs       core_clk  35     1.467      1.724      1.813     0.346
+typical  scan ports         core_clk  14     1.515      1.732      1.893     0.378
+typical  scan ports         smp_clk   2      0.278      0.308      0.309     0.032
+typical  memory test ports  core_clk  9      1.532      1.718      1.896     0.365
+fast     west inputs        smp_clk   35     0.193      0.221      0.224     0.031
+fast     east outputs       core_clk  35     1.028      1.209      1.270     0.242
+fast     scan ports         core_clk  14     1.043      1.208      1.308     0.264
+fast     scan ports         smp_clk   2      0.196      0.218      0.220     0.024
+fast     memory test ports  core_clk  9      1.072      1.201      1.311     0.239
 =======  =================  ========  =====  =========  =========  ========  ======
 
 The modes differ only in case analysis on ``scan_mode``, ``scan_en`` and
@@ -322,12 +321,12 @@ chain  clock       scan in      scan out      flip-flops
 4      core_clk    scan_in[4]   scan_out[4]   1,251
 5      core_clk    scan_in[5]   scan_out[5]   1,250
 6      core_clk    scan_in[6]   scan_out[6]   1,251
-7      smp_clk     scan_in[7]   scan_out[7]   318
+7      smp_clk     scan_in[7]   scan_out[7]   323
 =====  ==========  ===========  ============  =============
 
 The lengths are those of the scan shift simulation (``make scan-sim``) on
-run 19's final database, 9,072 flip-flops in all, and run 19 stitched the
-same chains as run 13. A load or unload of every chain takes 1,251 shifts.
+run 26's final database, 9,077 flip-flops in all. Releases 1.0 and 1.1 have
+318 on chain 7 and 9,072 in all (run 19). A load or unload of every chain takes 1,251 shifts.
 
 The tester keeps ``scan_mode`` static within a test and runs the scan test as
 follows.
@@ -340,7 +339,7 @@ follows.
    scan shift simulation runs them. The chip's test patterns must keep this
    order. The two clocks must never rise together in a capture, because
    with the insertion delays under "Clocks" a sample flip-flop would launch
-   1 to 2.3 ns before the core flip-flop that captures it.
+   1 to 2.2 ns before the core flip-flop that captures it.
 #. Stop both clocks, hold both resets low, and lower ``scan_mode``.
 #. Release both resets, which ends the core reset that must follow scan
    test, and load the coefficient table, since shift writes the macros at
