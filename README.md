@@ -9,52 +9,35 @@ decisions per burst exactly 1,600 core cycles after the burst's last sample
 enters the 117 MHz core domain. It is one flat block, `sadr_eq`, in IHP SG13G2
 with seven single-port SRAM macros of the current SRAM release.
 
-![routed layout](doc/images/run19_9_eco.png)
+![routed layout](doc/images/run26_9_eco.png)
 
-The routed layout of run 19 (`runs/19_margins_at_global_route.rst`) after the
-ECO stage, as the flow draws it (`flow/backend.tcl`); run 20 rebuilt it byte
-for byte. Sample banks and coefficient table on the west edge, whitening
+The routed layout of run 26 (`runs/26_reset_mends.rst`), the current source,
+after the ECO stage, as the flow draws it (`flow/backend.tcl`). Release 1.0's
+and 1.1's layout (run 19, `doc/images/run19_9_eco.png`) has the same
+floorplan. Sample banks and coefficient table on the west edge, whitening
 buffers and survivor memories on the north and south edges to the east, logic
 in the middle band, TopMetal1 supply straps north-south.
 
 ## Status
 
-**Release 1.1 is commit 958e1a7 (tag `v1.1`): `signoff run
-signoff/sadr_eq_eco1.toml --release` ended `SIGNOFF PASS` on the build folder
-of a clean `make signoff`. That `make signoff` itself has no verdict yet.**
-Release 1.1 is release 1.0 with ECO 1, which holds `A_BIST_EN` of every
-macro low while `scan_mode` is high (design review, row 13 and section "ECO
-1"). Run 24 (`runs/24_release_1_1.rst`) is `make signoff NUM_CORES=12` from a
-clean checkout of 958e1a7 with an empty build folder: release 1.0's stages
-to its final database with the synthesis of the patched RTL beside them, the
-ECO stage and the ECO's views took 2 h 35 min, and every database has run
-23's MD5 sum (release 1.0's equal run 20's), with views equal to the
-committed `views/eco1`. Every own check passed with its negative case
-failing; the patched scan shift simulation fails on release 1.0's database
-at the datasheet rule itself. The release run on that build folder
-(46 min 45 s) passed 32 checks (`frozen` 6 of 6, `goals` 9 of 9, `slack`,
-`lvs`, `equiv`, `rtl`, `gatesim` and the kit's main DRC rules among them;
-levels and faults not applicable), with `signoff/pending` empty. `make
-signoff`'s own sign-off command, which runs the kit's extra DRC rules too,
-was killed by the kernel for want of memory after 3,265 s, while the
-release run shared the machine; 29 checks had passed and `drc`, `goals`
-and `record` had not ended. The DRC with the extra rules passed on run 23's
-layout, whose databases equal run 24's (`--only drc`, 3 of 3 items, 0
-violations). The sign-off command was started again alone on run 24's
-build folder at 19:08 UTC; when this was written (20:35 UTC) it had passed
-the same 29 checks, and six of its DRC's nine KLayout runs had ended with 0
-violations while three still ran, so it has no verdict here; until a `make signoff` ends `SIGNOFF PASS` in one run, the 5 h 30
-min that the build is to fit is not shown (the measured parts, 2 h 35 min to
-the views and run 20's sign-off command of 2 h 14 min, add up to 4 h 50
-min). The flow, ECO, test and sign-off files of 958e1a7 equal those of
-8c5cf4e (run 22; run 23 built it again and was stopped before its verdict).
-
-Release 1.0's RTL, bench and flow scripts stay as they are: the RTL and
-test changes are patches in `eco/`, and the ECO stage (`eco/eco1.tcl`,
-`eco/eco1_route.tcl`, `eco/eco1_final.tcl`) works on release 1.0's final
-database and routes the three nets that it touches with every other net
-held. `make signoff-1.0` still signs off release 1.0 alone. The ECO's
-figures against the plan (section "ECO 1"):
+**Release 1.1 is commit 958e1a7 (tag `v1.1`), signed off.** It is release
+1.0 with ECO 1, which holds `A_BIST_EN` of every macro low while
+`scan_mode` is high (design review, row 13 and section "ECO 1"). Run 25
+(`runs/25_release_1_1_signoff.rst`) is `make signoff NUM_CORES=12` from a
+clean checkout of 34a8b42, whose flow, ECO, test and sign-off files equal
+958e1a7's, with an empty build folder. It ended `SIGNOFF PASS` (32 passed,
+the kit's extra DRC rules among them; levels and faults not applicable) with
+`signoff/pending` empty and every own check passing with its negative case
+failing, in 2 h 42 min 30 s against the 5 h 30 min that release 1.1's build
+is to fit. Its databases have the MD5 sums of run 24's, on whose build
+folder `signoff run signoff/sadr_eq_eco1.toml --release` also ended `SIGNOFF
+PASS` (`runs/24_release_1_1.rst`). Release 1.1 still has the faults of the
+design review's rows R1 to R3, which the source at this commit mends (below). At 958e1a7, `make
+signoff` builds release 1.0's database from release 1.0's RTL, runs the ECO
+stage on it (`eco/eco1.tcl`, `eco/eco1_route.tcl`, `eco/eco1_final.tcl`,
+which route the three nets that it touches with every other net held) and
+signs off with `signoff/sadr_eq_eco1.toml`; `make signoff-1.0` there signs
+off release 1.0 alone. ECO 1's figures against the plan (section "ECO 1"):
 
 | ECO figure | planned | measured (run 24; run 22 the same) |
 | --- | --- | --- |
@@ -67,6 +50,31 @@ figures against the plan (section "ECO 1"):
 | hold slack, fast corner | >= 0 | +0.0562 ns before and after |
 | scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on `10_eco1.odb`; fails on release 1.0's `9_eco.odb` on the datasheet rule at `u_survivor_right`, macro clock edge 70 to 71 (run 24) |
 | stage time of the ECO (edit, routing, last session, GDS) | not planned | 694 s (run 24) |
+
+**The source at this commit mends faults of release 1.1 and was laid out
+again by run 26, whose sign-off command ended `SIGNOFF PASS`. It is not a
+release: no `make signoff` of it has run from a clean checkout, and no
+`--release` run.** The design review's rows R1 to R4 give the faults: a core
+reset in mid-cycle could write a partly cleared word into the coefficient
+table, a sample reset could write one into the crossing FIFO over a word
+that the core still reads, the answer queue could take more than 16 answers
+and send stale ones, and the shift-mode crossing exceptions gave a reason
+that does not hold in a capture. The table's and the FIFO's write ports are
+now registers without asynchronous reset, the queue's full flag counts the
+answer in flight, and the integration notes set the order of the clocks in a
+capture. ECO 1's gate is now part of the RTL, and `make signoff` builds
+every level from the RTL and signs off with `signoff/sadr_eq.toml`. Run 26
+(`runs/26_reset_mends.rst`) built the stages and views of commit 3dc7976 at
+12 threads beside run 25, and the sign-off command, started by hand on that
+build folder with `--record` (which wrote `runs/signoff.csv`), passed 30
+checks with `signoff/pending` empty, the kit's extra DRC rules among them;
+every own check passed with its negative case failing. Setup slack is
++0.080 ns and hold slack +0.025 ns (fast corner), against +0.060 ns and
++0.056 ns in release 1.0. The new tests fail on release 1.1's RTL: the
+macro models' check that no input of the coefficient table moves between
+clock edges while a write is enabled (`table` run, which now ends with core
+resets in mid-cycle around a table write) and the input stage's unit bench
+(`make unit`).
 
 **Release 1.0 is commit ea37bc8 (tag `v1.0`), signed off.** Run 20 (`runs/20_release.rst`)
 is `make signoff NUM_CORES=12` from a clean checkout of ea37bc8 with an empty
@@ -85,16 +93,21 @@ for byte. The time is 18 s under the 5 hours that the build is to fit, with a
 release run sharing the machine for the last 42 minutes (run 19: 4 h 37
 min), so the margin is small.
 
-Known weaknesses, none of them a failed check: the core clock's skew at the
-port registers is 0.422 ns (slow) against the sign-off bar of 0.5 ns; the
-timing model check's largest early clock-to-output difference is +0.160 ns
-against its derived tolerance of 0.161 ns; one level-6 clock net runs round
+Known weaknesses of releases 1.0 and 1.1, none of them a failed check: the
+faults of the design review's rows R1 to R3 above; the core clock's skew at
+the port registers is 0.422 ns (slow) against the sign-off bar of 0.5 ns
+(run 26: 0.273 ns); the timing model check's largest early clock-to-output
+difference is +0.160 ns against its derived tolerance of 0.161 ns (run 26:
++0.155 ns against 0.155 ns, and the early clock insertion +0.065 ns against
+0.065 ns); one level-6 clock net runs round
 sample bank 1's east end, since the tree builder does not see the macros
 between a buffer and its sinks; four control mutants (20, 103, 107, 109)
 survive with an argument, not a proof; the design review's finding that
 `A_BIST_EN` may change during scan shift while `A_MEN` is high stands in
-release 1.0 and is mended by ECO 1 above; and none of the 50 inputs carries an antenna diode inside
-the block, which the integration notes leave to the chip.
+release 1.0 and is mended by ECO 1 above; and none of the 50 inputs carries
+an antenna diode inside the block, which the integration notes leave to the
+chip. The current source keeps the survivors and the missing input diodes,
+and its hold slack at the fast corner (+0.025 ns) is half of release 1.0's.
 
 Global routing repairs slew and capacitance with 45% and 40% in hand, taken
 from how far run 18's extraction strayed from its estimate, and the ECO stage
@@ -110,39 +123,39 @@ cells), since SG13G2 has no adder cell and the fixed schedule gives the
 whitening filter one symbol a cycle, so every unit that computes came out 3 to
 10 times its first estimate (plan, Units). Nothing was cut or added for size.
 Against that plan, the sign-off size check passes (113,192 logic cells
-against 1.5 times 113,000, run 20's sign-off; synthesis is unchanged since run
-13), and `signoff/pending` is empty. The table gives each target of
-the requirements against release 1.0's measured figure and the run behind
-it. For release 1.1, run 24's release run passed the same checks, and its
+against 1.5 times 113,000 in release 1.0, run 20's sign-off, and 1.1308e+05
+in the current source, run 26's), and `signoff/pending` is empty. The table
+gives each target of the requirements against release 1.0's measured figure
+and the run behind it, and the current source's where run 26 measured it. For release 1.1, run 24's release run passed the same checks, and its
 figures line equals run 20's to the digits printed but for synthesis, wire
-length and power, whose recorded values (`runs/signoff.csv`, which the
-release run's record check matched) are 119,132 cells against 119,138 (the
+length and power, whose recorded values (`runs/signoff.csv`, rows
+`sadr_eq_eco1`, which the release run's record check matched) are 119,132 cells against 119,138 (the
 patched RTL), 5.52957 against 5.52929 million um and 42.688 against 42.689
 mW; its own checks gave the same scan, reset, utilization and abstract
 results, with the scan shift simulation patched as above
 (`runs/24_release_1_1.rst`).
 
-| target (requirements) | limit | measured | run |
-| --- | --- | --- | --- |
-| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 20 sign-off |
-| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 20 |
-| sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL |
-| core clock, slow corner with OCV | 8.547 ns | met: +0.060 ns, sign-off slack check passed (60 of 60 items) | run 20 sign-off |
-| hold, every corner | >= 0 | met: +0.056 ns at the fast corner, sign-off slack check passed | run 20 sign-off |
-| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 20 |
-| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `9_eco.v`) | run 20 |
-| starting utilization | 52%, 51% to 53% from the frozen outline | 52.0% at the floorplan (the stage stops outside 51% to 53%); 53.9% of the core outside the macros after the ECO stage, without fill | run 20, `make measure-layout` |
-| outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 |
-| skew at port registers | sign-off window | core clock 0.612 ns (slow), 0.254 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.422 ns (slow), 0.182 ns (fast) against 0.5 ns | run 20 |
-| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed (clock pin slew 93 ps at typical against 150 ps) | run 20 sign-off |
-| cells | 113,000 planned (first synthesis at LANES = 6: input 3,500, sample buffer 1,000, training 31,100, whitening 27,100, estimators 21,150 each, packer 4,300, register map 2,100, sequencer 200, BIST 300, wrappers 1,400); sign-off size bar 1.5 times that | 113,192 logic cells at LANES = 6, size check passed | run 20 sign-off |
-| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 20 |
-| coverage | 90% of lines and branches | 100% and 100% | CI, run 20 sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 15 caught by the stuck data bits and 106 by the SRAM pin rule of the macro models, both in the `bist` run; 32 proved equivalent (`make formal`); 20, 103, 107 and 109 answered by an argument; 113 caught by the fourth quiet burst of the `table` run | runs 12, 14, 15 and 16; run 20 sign-off |
-| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 20 sign-off |
-| static IR drop | 3% per rail | 0.053% VDD (0.63 mV), 0.067% VSS (0.80 mV), fed over every TopMetal1 strap (block pins) | run 20 sign-off |
-| LVS | clean | 12 of 12 items passed | run 20 sign-off |
-| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 20 sign-off |
+| target (requirements) | limit | release 1.0 (1.1 the same) | run | current source (run 26) |
+| --- | --- | --- | --- | --- |
+| latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 20 sign-off | 1,600 min and max, RTL and both netlists (bench, gatesim, goals) |
+| burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 20 | 24,654 ns |
+| sample read | one cycle, bank select inside | one cycle from the macro clock to the data register | RTL | unchanged |
+| core clock, slow corner with OCV | 8.547 ns | met: +0.060 ns, sign-off slack check passed (60 of 60 items) | run 20 sign-off | met: +0.080 ns, 60 of 60 slack items |
+| hold, every corner | >= 0 | met: +0.056 ns at the fast corner, sign-off slack check passed | run 20 sign-off | met: +0.025 ns at the fast corner |
+| scan shift, 25 MHz, 8 chains | every chain shifts | 9,072 flops, 0 shift errors (`make scan-sim` on `9_eco.odb`) | run 20 | 9,077 flops, 0 shift errors |
+| no control output unknown after reset | four-state simulation | none unknown (`make reset-sim` on the RTL and on `9_eco.v`) | run 20 | none unknown (RTL and `9_eco.v`) |
+| starting utilization | 52%, 51% to 53% from the frozen outline | 52.0% at the floorplan (the stage stops outside 51% to 53%); 53.9% of the core outside the macros after the ECO stage, without fill | run 20, `make measure-layout` | 52.0% at the floorplan; 53.8% after the ECO stage, without fill |
+| outline | 2:1, long side east-west | 2,773.92 x 1,387.26 um core, fixed at RTL freeze | run 04 | unchanged |
+| skew at port registers | sign-off window | core clock 0.612 ns (slow), 0.254 ns (fast) against 0.855 ns (`make measure-layout`); sign-off clocks check 0.422 ns (slow), 0.182 ns (fast) against 0.5 ns | run 20 | 0.445 ns (slow), 0.175 ns (fast) against 0.855 ns (`make measure-layout`); sign-off 0.273 ns (slow), 0.118 ns (fast) against 0.5 ns |
+| clock edges, fanout, slew, capacitance, port buffers | sign-off clocks and electrical checks | all passed (clock pin slew 93 ps at typical against 150 ps) | run 20 sign-off | all passed (clock pin slew 101 ps at typical) |
+| cells | 113,000 planned (first synthesis at LANES = 6: input 3,500, sample buffer 1,000, training 31,100, whitening 27,100, estimators 21,150 each, packer 4,300, register map 2,100, sequencer 200, BIST 300, wrappers 1,400); sign-off size bar 1.5 times that | 113,192 logic cells at LANES = 6, size check passed | run 20 sign-off | 1.1308e+05 logic cells, size check passed |
+| SRAM shapes | only the new release | 3 shapes, none withdrawn (`make check-release`, and the final database) | CI, run 20 | 3 shapes, none withdrawn |
+| coverage | 90% of lines and branches | 100% and 100% | CI, run 20 sign-off | 100% and 100% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 15 caught by the stuck data bits and 106 by the SRAM pin rule of the macro models, both in the `bist` run; 32 proved equivalent (`make formal`); 20, 103, 107 and 109 answered by an argument; 113 caught by the fourth quiet burst of the `table` run | runs 12, 14, 15 and 16; run 20 sign-off | 29 of 30, 17 of 20; the same survivors 20, 103, 107, 109 |
+| routing, antennas | clean | 0 router violations; sign-off routing and antenna checks passed | run 20 sign-off | passed |
+| static IR drop | 3% per rail | 0.053% VDD (0.63 mV), 0.067% VSS (0.80 mV), fed over every TopMetal1 strap (block pins) | run 20 sign-off | 0.058% VDD (0.70 mV), 0.062% VSS (0.74 mV) |
+| LVS | clean | 12 of 12 items passed | run 20 sign-off | 12 of 12 items passed |
+| DRC | clean, no waiver | passed, 3 of 3 items, 862 rules, 0 violations (density not checked by the deck) | run 20 sign-off | passed, 3 of 3 items, 862 rules, 0 violations |
 
 ## Documents
 
@@ -153,12 +166,15 @@ results, with the scan shift simulation patched as above
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: what the chip team needs to place the block: outline,
   pins, supplies, clocks, port budgets, reset, memory test, scan and views.
-- `views/`: the committed text views (abstract, timing models, constraints, pin
-  order), each naming the command that generated it.
-- `views/eco1/`: the same views of ECO 1's layout.
-- `eco/`: ECO 1, its patches to the RTL, bench and scan shift simulation,
-  its stage scripts (edit, routing with every other net held, last session),
-  its make targets and the design file of its sign-off configuration.
+- `views/`: the committed text views of run 26's layout (abstract, timing
+  models, constraints, pin order), each naming the command that generated it.
+- `views/eco1/`: the same views of ECO 1's layout (release 1.1).
+- `eco/`: ECO 1 of release 1.1, its patches to release 1.0's RTL, bench and
+  scan shift simulation, its stage scripts (edit, routing with every other net
+  held, last session), its make targets and the design file of its sign-off
+  configuration `signoff/sadr_eq_eco1.toml`. The source now contains the
+  change itself, so these files are outside the build and CI and run at commit
+  958e1a7 (tag `v1.1`).
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
@@ -173,26 +189,19 @@ release set-up with the standard library alone.
 
     make ci
 
-`.ci/run` calls it. It runs the lock check, the model's case check, the DSP unit
-benches, the release check and its negative case, `signoff run --only
+`.ci/run` calls it. It runs the lock check, the model's case check, the unit
+benches (DSP units and input stage), the release check and its negative case, `signoff run --only
 lock,design,bench,coverage,mutants`, the latency check at `LANES` 6 and 12, the
 flow through placement, `signoff run --early` on the placed database, the
-four-state reset simulation with its negative case, the floorplan and scan
-check with its negative case, and, on the ECO's configuration, the patched
-copy (`make eco1-src`) and `signoff run --only lock,design,bench`. The last
-line counts the steps that passed and failed.
+four-state reset simulation with its negative case, and the floorplan and scan
+check with its negative case. The last line counts the steps that passed and
+failed.
 
 ## Build
 
 | target | result |
 | --- | --- |
-| `make signoff` | release 1.0's database from a clean checkout with the synthesis of the patched RTL beside its back end, ECO 1 on it, the ECO's views, then the sign-off command on `signoff/sadr_eq_eco1.toml` and the project's own checks on the ECO's layout (shape list, reset simulation, the patched scan shift simulation on the ECO's and on release 1.0's database, layout measurements, abstract and timing models), each with its negative case |
-| `make signoff-1.0` | release 1.0 alone: everything to its final database and views, then the sign-off command on `signoff/sadr_eq.toml` and the own checks, as run 20 ran it |
-| `make eco1-src`, `make eco1-synth` | the copy of `rtl/`, `tb/` and the scan shift simulation with `eco/*.patch` applied (`build/eco1/src`), and its synthesis (`build/eco1/flow`) |
-| `make eco1` | ECO 1 on release 1.0's `9_eco.odb`: the gate and its placement in a free site (`eco/eco1.tcl`), the routing of its three nets with every other net held (`eco/eco1_route.tcl`), their copy into the edited database, fill, extraction (`eco/eco1_final.tcl`) and GDS (`build/flow/results/10_eco1.gds`) |
-| `make eco1-bench`, `make eco1-bench-negative` | the bench on the patched RTL, and the memory test in `scan_mode` on release 1.0's RTL, which must fail |
-| `make eco1-scan-sim`, `make eco1-scan-sim-negative`, `make eco1-scan-sim-release` | the patched scan shift simulation on the ECO's database, with a broken chain link, and on release 1.0's database, which must fail on the datasheet rule |
-| `make views FINAL_STAGE=10_eco1 VIEWS_DIR=build/flow/views_eco1`, `make eco1-copy-views` | the ECO's views, and their copy into `views/eco1/` |
+| `make signoff` | every stage from a clean checkout to the final database and its views, then the sign-off command on `signoff/sadr_eq.toml` and, beside it, the project's own checks on the final layout (shape list, reset simulation, scan shift simulation with captures and the macros' pin rules, layout measurements, abstract and timing models), each with its negative case |
 | `make release` | memory list of the new SRAM release (`flow/release_setup.py`) |
 | `make synth` | ORFS synthesis, cells per unit |
 | `make floorplan scan pdn place` | the project's own OpenROAD stages, a database each |
@@ -206,7 +215,7 @@ line counts the steps that passed and failed.
 | `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
 | `make bench-negative` | the `bist` run with a stuck bit in macro 4 while the bench expects macro 5, which must fail |
 | `make formal` | the proof that mutant 32 changes no signal, and its negative task |
-| `make unit` | bit-exact benches of the DSP units against the model |
+| `make unit` | bit-exact benches of the DSP units against the model, and the input stage's bench (crossing FIFO write port and FIFO words across resets in mid-cycle) |
 | `make reset-sim scan-sim` | four-state reset simulation and scan shift simulation, with their negative runs |
 | `make cases` | regenerates `tests/cases` from the model |
 
