@@ -8,8 +8,9 @@ route on Metal1 to Metal5, and its supply pins are TopMetal1 straps. The
 current source was laid out by run 26 in the run record, whose views are
 the committed views. Its outline, pins, pin order, supply straps and
 port budgets are those of run 19's layout (commit 2db3a78), which releases
-1.0 and 1.1 use, and its written constraints name other reference registers. The clock insertion delays and scan chains below were
-measured on run 26's final database and parasitics. The other figures come
+1.0 and 1.1 use, and its written constraints name other reference registers. The clock insertion delays, the scan chains, the IR drop
+and the power below were measured on run 26's final database and
+parasitics, and by run 26's sign-off command. The other figures come
 from run 19's final database, parasitics and views, and from run 19's
 sign-off command on that layout, and each names its run. They were not
 measured again on run 26's layout.
@@ -105,16 +106,16 @@ running east-west across the block, with a TopVia2 array at each crossing,
 because the block's drop below was computed with every strap fed.
 
 Static IR drop is limited to 3% of the supply per rail, and that share
-covers the chip's grid and the block's together. Run 19's sign-off command
-measured the block's own drop at the bench's workload (42.7 mW), with every
+covers the chip's grid and the block's together. Run 26's sign-off command
+measured the block's own drop at the bench's workload (43.0 mW), with every
 TopMetal1 strap as a source. The rest of the 3% is left to the chip's grid
 from its supply pads to the straps.
 
 ====  =====================  =======================  ==================
-rail  block drop (run 19)    left to the chip's grid  at 1.2 V
+rail  block drop (run 26)    left to the chip's grid  at 1.2 V
 ====  =====================  =======================  ==================
-VDD   0.0525% (0.63 mV)      2.9475%                  35.4 mV
-VSS   0.0668% (0.80 mV)      2.9332%                  35.2 mV
+VDD   0.0579% (0.70 mV)      2.9421%                  35.3 mV
+VSS   0.0618% (0.74 mV)      2.9382%                  35.3 mV
 ====  =====================  =======================  ==================
 
 Dynamic drop was not analysed.
@@ -377,7 +378,7 @@ The figures that rest on typical-only or abstract views are estimates:
 - The SRAM macros enter extraction and routing as abstracts, so wiring
   inside them and coupling to it are not extracted.
 - The fast SRAM models are characterized at -55 C and the cells at -40 C.
-- Power (42.7 mW, run 19) and the IR drop rest on the typical corner and
+- Power (43.0 mW, run 26) and the IR drop rest on the typical corner and
   the bench's workload.
 - The timing models are estimates within the tolerances above, and the
   models' arcs assume sharp edges at every input.
