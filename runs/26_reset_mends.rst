@@ -159,6 +159,29 @@ The worst hold path at the fast corner runs from ``u_input/wr_data[8]`` to
 the scan input of a read data register of sample bank 1; its margin is half
 of release 1.0's.
 
+Release bars
+------------
+
+On the same build folder, with the committed views and ``runs/signoff.csv``,
+``signoff run signoff/sadr_eq.toml --release --out build/signoff/release -j
+12`` ran from 07:23 to 07:47 UTC (23 min 57 s) with nothing beside it and
+ended::
+
+    PASS  drc          3 of 3 items passed, 1358 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  ir           2 of 2 items passed, 1385 s
+    PASS  lvs          12 of 12 items passed, 1423 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sadr_eq: 31 passed; not applicable: frozen, levels, faults
+
+Its report gives ``release: true`` and no check left out. ``record`` passed
+against the figures that the first command wrote. Its DRC ran the kit's
+main rules only, as the tool does for a release of over 10,000 cells; the
+extra rules passed in the first command.
+
 What this run does not show
 ---------------------------
 
@@ -167,7 +190,8 @@ shared the machine with run 25, so run 26 is no ``make signoff`` and its
 time says nothing about the 5 hours that the build is to fit. A clean
 ``make signoff`` of this commit has not been run, so it is not shown that it
 repeats these databases, nor that ``record`` then passes against the
-committed figures. No ``--release`` run was made. Two timing model
+committed figures. The release run below is on the same build folder, not on a clean
+build. Two timing model
 differences sit on their tolerances (above). The integration notes give
 run 26's clock insertion and scan chains; their other figures are still run
 19's.

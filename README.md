@@ -52,9 +52,9 @@ off release 1.0 alone. ECO 1's figures against the plan (section "ECO 1"):
 | stage time of the ECO (edit, routing, last session, GDS) | not planned | 694 s (run 24) |
 
 **The source at this commit mends faults of release 1.1 and was laid out
-again by run 26, whose sign-off command ended `SIGNOFF PASS`. It is not a
-release: no `make signoff` of it has run from a clean checkout, and no
-`--release` run.** The design review's rows R1 to R4 give the faults: a core
+again by run 26, whose sign-off command and `--release` run ended `SIGNOFF
+PASS`. It is not yet a release: no `make signoff` of it has run from a clean
+checkout, and it has no tag.** The design review's rows R1 to R4 give the faults: a core
 reset in mid-cycle could write a partly cleared word into the coefficient
 table, a sample reset could write one into the crossing FIFO over a word
 that the core still reads, the answer queue could take more than 16 answers
@@ -68,7 +68,10 @@ every level from the RTL and signs off with `signoff/sadr_eq.toml`. Run 26
 12 threads beside run 25, and the sign-off command, started by hand on that
 build folder with `--record` (which wrote `runs/signoff.csv`), passed 30
 checks with `signoff/pending` empty, the kit's extra DRC rules among them;
-every own check passed with its negative case failing. Setup slack is
+every own check passed with its negative case failing. `signoff run
+signoff/sadr_eq.toml --release` on the same build folder then passed 31
+checks (`release: true`, `record` 20 of 20 against the written figures, the
+kit's main DRC rules). Setup slack is
 +0.080 ns and hold slack +0.025 ns (fast corner), against +0.060 ns and
 +0.056 ns in release 1.0. The new tests fail on release 1.1's RTL: the
 macro models' check that no input of the coefficient table moves between
