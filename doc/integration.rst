@@ -301,8 +301,8 @@ high never reaches the macros and sets every bit of ``bist_fail``.
    "Sadr-EQ interface", section "Memory test".
 #. Lower ``bist_mode``. ``bist_fail`` is clear after the 13th core clock
    edge that samples it low.
-#. Apply a core reset and load the coefficient table, since the test
-   overwrites every macro.
+#. Apply a core reset and load the coefficient table. A core reset and a
+   table load must follow every rise of ``bist_mode``, with or without a test.
 
 Scan
 ----

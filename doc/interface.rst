@@ -291,11 +291,8 @@ Memory test
 While ``bist_mode`` is high, west words are dropped, ``out_valid`` stays low, and
 no functional access reaches a macro. Raising ``bist_mode`` cuts any packet in
 progress on the east stream, and a burst whose schedule is running is lost. A
-status answer cut after its header is sent again whole after ``bist_mode``
-falls, unless a core reset comes first. A ``bist_mode`` pulse with no test keeps
-the registers, the table and the answer queue, except that a held table write,
-and a table request read from the crossing FIFO at the first core edge that
-samples ``bist_mode`` high, do not reach the table.
+core reset and a table load must follow every rise of ``bist_mode``, with or
+without a test.
 
 A rising level on ``bist_start`` with ``bist_mode`` high runs a march test
 (March C-, all-zero and all-one data) on all seven macros at the core clock. A
@@ -306,7 +303,9 @@ samples ``bist_start`` high as edge 1, ``bist_done`` is high after edge 5,130. A
 ``bist_start`` that rises less than 10 cycles after ``bist_mode`` waits for the
 controller, and ``bist_done`` is then high after the 5,140th edge counted from
 the first that samples ``bist_mode`` high. Both counts hold when ``bist_mode``
-was low for at least 11 core cycles before it rose.
+was low for at least 11 core cycles before it rose. After ``core_rst_n`` rises,
+``bist_mode`` and ``bist_start`` are first sampled at the third ``core_clk``
+edge (the first in ``scan_mode``).
 
 ``bist_done`` stays high until ``bist_mode`` falls. ``bist_fail`` bit *i* is set
 if macro *i* returned a wrong word, and is kept until ``bist_mode`` falls.
