@@ -51,10 +51,17 @@ off release 1.0 alone. ECO 1's figures against the plan (section "ECO 1"):
 | scan shift simulation with captures and the macros' pin rule | passes on the ECO, fails on release 1.0 | passes on `10_eco1.odb`; fails on release 1.0's `9_eco.odb` on the datasheet rule at `u_survivor_right`, macro clock edge 70 to 71 (run 24) |
 | stage time of the ECO (edit, routing, last session, GDS) | not planned | 694 s (run 24) |
 
-**The source at this commit mends faults of release 1.1 and was laid out
-again by run 26, whose sign-off command and `--release` run ended `SIGNOFF
-PASS`. It is not yet a release: no `make signoff` of it has run from a clean
-checkout, and it has no tag.** The design review's rows R1 to R4 give the faults: a core
+**The source at this commit mends faults of release 1.1 and is signed
+off.** Run 27 (`runs/27_current_source_signoff.rst`) is `make signoff
+NUM_CORES=12` from a clean checkout of def3013 with an empty build folder and
+nothing else on the machine: it ended `SIGNOFF PASS` (31 passed, the kit's
+extra DRC rules among them, `record` 20 of 20 against `runs/signoff.csv`;
+frozen, levels and faults not applicable) with status 0 in 2 h 41 min 3 s,
+`signoff/pending` empty and every own check passing with its negative case
+failing. Its databases have the MD5 sums of run 26's and its views equal the
+committed ones. The `--release` run was made on run 26's build folder, not
+on run 27's, and this source has no tag. The commits after def3013 change
+documents and run records only. The design review's rows R1 to R4 give the faults: a core
 reset in mid-cycle could write a partly cleared word into the coefficient
 table, a sample reset could write one into the crossing FIFO over a word
 that the core still reads, the answer queue could take more than 16 answers
@@ -138,7 +145,7 @@ mW; its own checks gave the same scan, reset, utilization and abstract
 results, with the scan shift simulation patched as above
 (`runs/24_release_1_1.rst`).
 
-| target (requirements) | limit | release 1.0 (1.1 the same) | run | current source (run 26) |
+| target (requirements) | limit | release 1.0 (1.1 the same) | run | current source (runs 26 and 27) |
 | --- | --- | --- | --- | --- |
 | latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 20 sign-off | 1,600 min and max, RTL and both netlists (bench, gatesim, goals) |
 | burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 20 | 24,654 ns |
