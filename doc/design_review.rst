@@ -97,7 +97,10 @@ clock chains added to the tree stage (plan, Timing budget).
      - medium
      - A table read during training is answered at once with data 0 and sets
        ``BUSY``.
-     - bench run ``test=training``
+     - bench run ``test=training``: table reads in every cycle across the end of
+       training, judged against the plan's last cycle of training for the bench's
+       ``LANES`` (``make bench-lanes`` at 6 and 12); ``make bench-negative`` runs it
+       on RTL whose training stays active one cycle longer, which must fail
    * - 12
      - SRAM clocked 0.5 ns ahead of its launching registers (late against late):
        at the slow corner the hold check takes the launch 5% early and the SRAM

@@ -29,7 +29,7 @@ step cases make check-cases
 step release make check-release
 
 # Three groups side by side, each on its own build folders: the function checks (the sign-off command at
-# $JOBS jobs), the bench at two lane counts (4 compile threads), and the flow to placement with the checks that
+# $JOBS jobs), the bench at two lane counts and its negative cases (4 compile threads), and the flow to placement with the checks that
 # read its databases (4 threads). A group's steps run in order, since each reads what the one before built.
 {
   step unit make unit
@@ -37,6 +37,7 @@ step release make check-release
 } &
 {
   step lanes make bench-lanes
+  step bench-negative make bench-negative
 } &
 {
   step flow make ci-flow NUM_CORES=4
@@ -51,7 +52,7 @@ wait
 echo
 passed=0
 failed=0
-for name in lock cases release unit signoff-function lanes flow early reset-sim reset-sim-negative floorplan \
+for name in lock cases release unit signoff-function lanes bench-negative flow early reset-sim reset-sim-negative floorplan \
     floorplan-negative; do
   if [ ! -f build/ci/$name.result ]; then
     echo "failed: $name (no result)"

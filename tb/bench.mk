@@ -51,9 +51,22 @@ bench-negative: $(BENCH_BUILD)/default/obj/Vsadr_eq_tb
 		> $(BENCH_BUILD)/default/negative.log 2>&1 || true
 	grep -q "^BENCH FAIL" $(BENCH_BUILD)/default/negative.log
 	grep -m 1 "bist_fail 0010000, where only 0100000 may be set" $(BENCH_BUILD)/default/negative.log
+	@echo "bench-negative: training that stays active in the cycle at its end must fail the training run"
+	rm -rf $(BENCH_BUILD)/train_end && mkdir -p $(BENCH_BUILD)/train_end/rtl
+	cp $(BENCH_RTL) $(BENCH_BUILD)/train_end/rtl/
+	sed -i "s/^\(      train_active <= .*\)cycle_next < 11'(TRAIN_END);/\1cycle_next <= 11'(TRAIN_END);/" \
+		$(BENCH_BUILD)/train_end/rtl/sadr_sequencer.sv
+	grep -q "train_active <= .*cycle_next <= 11'(TRAIN_END);" $(BENCH_BUILD)/train_end/rtl/sadr_sequencer.sv
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/train_end/obj $(addprefix $(BENCH_BUILD)/train_end/rtl/,$(notdir $(BENCH_RTL))) \
+		$(BENCH_SRAM) $(BENCH_MODELS) $(BENCH_PKG) $(BENCH_TB) > $(BENCH_BUILD)/train_end/build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_BUILD)/train_end/build.log; exit 1; }
+	$(BENCH_BUILD)/train_end/obj/Vsadr_eq_tb +test=training +seed=2 +period_ns=$(BENCH_PERIOD_NS) \
+		> $(BENCH_BUILD)/train_end/negative.log 2>&1 || true
+	grep -q "^BENCH FAIL" $(BENCH_BUILD)/train_end/negative.log
+	grep -m 1 "status answer 30.....6: out_valid 1 out_sop 0 out_data 00000000, expected" $(BENCH_BUILD)/train_end/negative.log
 
-# Verilator sets parameters of the top module only, and the top is the bench,
-# so a build copy of the bench gets the LANES override on its dut instance
+# Verilator sets parameters of the top module only, and the top is the bench: the bench
+# gets LANES for its end of training, and a build copy of it the override on its dut instance
 bench-lanes:
 	@[ -n "$(BENCH_RTL)" ] || { echo "bench-lanes: no RTL files in design.json or rtl/"; exit 1; }
 	@for lanes in $(BENCH_LANES); do \
@@ -61,8 +74,12 @@ bench-lanes:
 		mkdir -p $$dir; \
 		sed "s/^  sadr_eq dut (/  sadr_eq #(.LANES($$lanes)) dut (/" $(BENCH_TB) > $$dir/sadr_eq_tb.sv; \
 		grep -q "LANES($$lanes)) dut" $$dir/sadr_eq_tb.sv || { echo "bench-lanes: dut instance not found"; exit 1; }; \
-		$(BENCH_VERILATOR) -Mdir $$dir/obj $(BENCH_RTL) $(BENCH_SRAM) $(BENCH_MODELS) $(BENCH_PKG) $$dir/sadr_eq_tb.sv \
-			> $$dir/build.log 2>&1 || { tail -n 30 $$dir/build.log; exit 1; }; \
+		$(BENCH_VERILATOR) -GLANES=$$lanes -Mdir $$dir/obj $(BENCH_RTL) $(BENCH_SRAM) $(BENCH_MODELS) $(BENCH_PKG) \
+			$$dir/sadr_eq_tb.sv > $$dir/build.log 2>&1 || { tail -n 30 $$dir/build.log; exit 1; }; \
 		echo "LANES = $$lanes"; \
 		runs="$(BENCH_LANES_RUNS)"; $(BENCH_LOOP) || exit 1; \
+		for run in $(BENCH_LANES_RUNS); do \
+			grep -q "^- LANES $$lanes," $$dir/$$(echo $$run | tr '=,' '-_').log || \
+				{ echo "bench-lanes: the $$run log does not name LANES $$lanes"; exit 1; }; \
+		done; \
 	done

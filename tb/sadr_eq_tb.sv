@@ -1,4 +1,8 @@
-module sadr_eq_tb;
+// LANES is the block's setting, which the bench needs for the end of training:
+// the block's default, 6, unless make bench-lanes builds both at another value
+module sadr_eq_tb #(
+  parameter int LANES = 6
+);
   timeunit 1ns;
   timeprecision 1fs;
 
@@ -18,8 +22,14 @@ module sadr_eq_tb;
   // met, so no release is placed closer than this ahead of a sample edge
   localparam real RECOVERY_NS = 1.0;
 
-  // training window over every allowed LANES (6 to 12)
+  // training is active from schedule cycle 8 until TRAIN_END (plan, section
+  // "Work and lanes": 72 ceil(96 / LANES) + 64 cycles); a read taken at cycle
+  // TRAIN_END is outside training
   localparam int TRAIN_START = 8;
+  localparam int TRAIN_END = TRAIN_START + 72 * ((96 + LANES - 1) / LANES) + 64;
+
+  // the training run's stimulus spans the end of training over every allowed
+  // LANES (6 to 12), so that one timing serves every build
   localparam int TRAIN_END_MIN = 648;
   localparam int TRAIN_END_MAX = 1224;
   localparam int MARGIN = 3;
@@ -523,9 +533,10 @@ module sadr_eq_tb;
     foreach (packets[p]) begin
       if (packets[p].state == S_ABSENT)
         continue;
-      if (t >= packets[p].r + TRAIN_START + MARGIN && t < packets[p].r + TRAIN_END_MIN - MARGIN && !packets[p].optional)
-        return T_YES;
-      if (t >= packets[p].r + TRAIN_START - MARGIN && t < packets[p].r + TRAIN_END_MAX + MARGIN)
+      if (!packets[p].optional) begin
+        if (t >= packets[p].r + TRAIN_START && t < packets[p].r + TRAIN_END)
+          return T_YES;
+      end else if (t >= packets[p].r + TRAIN_START - MARGIN && t < packets[p].r + TRAIN_END + MARGIN)
         state = T_MAYBE;
     end
     return state;
@@ -611,7 +622,7 @@ module sadr_eq_tb;
     training = training_state(t);
     if (training == T_MAYBE)
       answer.mask[2] = 1'b0;
-    if (held && t >= held_r + TRAIN_END_MIN - MARGIN)
+    if (held && t >= held_r + TRAIN_END - MARGIN)
       answer.mask[1] = 1'b0;
     base = '0;
     base[0] = lock;
@@ -719,6 +730,8 @@ module sadr_eq_tb;
     training = training_state(core_cycle);
     if (training == T_MAYBE)
       bench_error("table write near the end of training");
+    if (held && core_cycle >= held_r + TRAIN_END - MARGIN)
+      bench_error("table write while the held write is being made");
     if (training == T_YES) begin
       if (held) begin
         set_flag(F_HELD, 1'b1);
@@ -821,7 +834,7 @@ module sadr_eq_tb;
   endfunction
 
   function automatic void model_tick();
-    if (held && core_cycle >= held_r + TRAIN_END_MAX + MARGIN) begin
+    if (held && core_cycle >= held_r + TRAIN_END + MARGIN) begin
       table_model[held_addr] = held_data;
       table_known[held_addr] = 1'b1;
       table_march[held_addr] = 1'b0;
@@ -2730,6 +2743,7 @@ module sadr_eq_tb;
     load_cases();
     $display("test %s seed %0d core period %0.3f ns sample clock offset %0.6f ns",
              test_name, seed, core_period_ns, fs_to_ns(smp_offset_fs));
+    $display("- LANES %0d, training ends at schedule cycle %0d", LANES, TRAIN_END);
     case (test_name)
       "workload": run_workload();
       "registers": run_registers();

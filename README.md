@@ -202,7 +202,7 @@ release set-up with the standard library alone.
 `.ci/run` calls it. It runs the lock check, the model's case check, the unit
 benches (DSP units and input stage), the release check and its negative case, `signoff run --only
 lock,design,bench,coverage,mutants`, the latency check at `LANES` 6 and 12, the
-flow through placement, `signoff run --early` on the placed database, the
+bench's negative cases, the flow through placement, `signoff run --early` on the placed database, the
 four-state reset simulation with its negative case, and the floorplan and scan
 check with its negative case. The last line counts the steps that passed and
 failed.
@@ -222,8 +222,8 @@ failed.
 | `make check-abstract`, `make check-model` | the abstract and pin order against the final database, and each corner's timing model against the routed database with that corner's parasitics at every port, with their negative cases (run 17; tolerance derived in `doc/integration.rst`) |
 | `make measure-port-clocks` | clock insertion delay at the port registers per corner and mode, for the integration notes |
 | `make measure-layout` | utilization, clock insertion delay and skew at port registers on the final layout |
-| `make bench`, `make bench-lanes` | the top-level bench, and the latency check at `LANES` 6 and 12 |
-| `make bench-negative` | the `bist` run with a stuck bit in macro 4 while the bench expects macro 5, which must fail |
+| `make bench`, `make bench-lanes` | the top-level bench, and the latency and training runs at `LANES` 6 and 12; the bench's `LANES` parameter (6, the block's default, unless `make bench-lanes` sets it with the block's) gives the plan's end of training, which the bench holds to the cycle |
+| `make bench-negative` | two runs that must fail: the `bist` run with a stuck bit in macro 4 while the bench expects macro 5, and the `training` run on a copy of the RTL whose training stays active in the cycle at which it ends |
 | `make formal` | the proof that mutant 32 changes no signal, and its negative task |
 | `make unit` | bit-exact benches of the DSP units against the model, and the input stage's bench (crossing FIFO write port and FIFO words across resets in mid-cycle) |
 | `make reset-sim scan-sim` | four-state reset simulation and scan shift simulation, with their negative runs |
