@@ -38,4 +38,5 @@ run  commit      stage reached    WNS      TNS       hold    overflow  DRC    ce
 25   34a8b42     release 1.1      0.060    0.000     0.056   0         clean  2,353,261 (61%)    25_release_1_1_signoff
 26   3dc7976     sign-off, rel.   0.080    0.000     0.025   0         clean  2,352,365 (61%)    26_reset_mends
 27   def3013     clean, sign-off  0.080    0.000     0.025   0         clean  2,352,365 (61%)    27_current_source_signoff
+28   dc2a7a4     clean, sign-off  0.080    0.000     0.025   0         clean  2,352,365 (61%)    28_exact_training_end
 ===  ==========  ===============  =======  ========  ======  ========  =====  =================  ===================

@@ -52,16 +52,19 @@ off release 1.0 alone. ECO 1's figures against the plan (section "ECO 1"):
 | stage time of the ECO (edit, routing, last session, GDS) | not planned | 694 s (run 24) |
 
 **The source at this commit mends faults of release 1.1 and is signed
-off.** Run 27 (`runs/27_current_source_signoff.rst`) is `make signoff
-NUM_CORES=12` from a clean checkout of def3013 with an empty build folder and
+off.** Run 28 (`runs/28_exact_training_end.rst`) is `make signoff
+NUM_CORES=12` from a clean checkout of dc2a7a4 with an empty build folder and
 nothing else on the machine: it ended `SIGNOFF PASS` (31 passed, the kit's
 extra DRC rules among them, `record` 20 of 20 against `runs/signoff.csv`;
-frozen, levels and faults not applicable) with status 0 in 2 h 41 min 3 s,
+frozen, levels and faults not applicable) with status 0 in 1 h 56 min 36 s,
 `signoff/pending` empty and every own check passing with its negative case
-failing. Its databases have the MD5 sums of run 26's and its views equal the
-committed ones. The `--release` run was made on run 26's build folder, not
-on run 27's, and this source has no tag. The commits after def3013 change
-documents and run records only. The design review's rows R1 to R4 give the faults: a core
+failing. Its final database has the MD5 sum of runs 26 and 27 and its views
+equal the committed ones. dc2a7a4 changes only the bench, its make targets
+and CI after def3013, which run 27 (`runs/27_current_source_signoff.rst`)
+signed off the same way in 2 h 41 min 3 s: the bench now holds the end of
+training to the plan's cycle for its `LANES`. The commits after dc2a7a4
+change documents and run records only. The `--release` run was made on run
+26's build folder, not on run 27's or 28's, and this source has no tag. The design review's rows R1 to R4 give the faults: a core
 reset in mid-cycle could write a partly cleared word into the coefficient
 table, a sample reset could write one into the crossing FIFO over a word
 that the core still reads, the answer queue could take more than 16 answers
@@ -118,6 +121,9 @@ release 1.0 and is mended by ECO 1 above; and none of the 50 inputs carries
 an antenna diode inside the block, which the integration notes leave to the
 chip. The current source keeps the survivors and the missing input diodes,
 and its hold slack at the fast corner (+0.025 ns) is half of release 1.0's.
+No bench run places a read at the first cycle of training: a copy of the RTL
+whose training starts one cycle late passed the `training`, `workload`,
+`registers` and `table` runs (run 28's record).
 
 Global routing repairs slew and capacitance with 45% and 40% in hand, taken
 from how far run 18's extraction strayed from its estimate, and the ECO stage
@@ -145,7 +151,7 @@ mW; its own checks gave the same scan, reset, utilization and abstract
 results, with the scan shift simulation patched as above
 (`runs/24_release_1_1.rst`).
 
-| target (requirements) | limit | release 1.0 (1.1 the same) | run | current source (runs 26 and 27) |
+| target (requirements) | limit | release 1.0 (1.1 the same) | run | current source (runs 26 to 28) |
 | --- | --- | --- | --- | --- |
 | latency, every burst | exactly 1,600 core cycles | 1,600 min and max, 18 bursts and every reset run, RTL and both netlists | bench, gatesim and goals, run 20 sign-off | 1,600 min and max, RTL and both netlists (bench, gatesim, goals) |
 | burst period, back to back | at most 25,000 ns | 24,654 ns | sign-off goals check, run 20 | 24,654 ns |
